@@ -83,3 +83,9 @@ output_ns = [0.0, 5.0]
 figure = "bin_rate"
 value = "bench_ideal_cycles / bench_cycles"
 min = 1.0
+
+# outline fixed at RTL freeze: 53% utilization at 1.5:1 gives a core of
+# 183.168 x 122.580 um, and the die of 187.488 x 126.900 um around it
+[[goal]]
+figure = "die_area_um2"
+max = 23800
