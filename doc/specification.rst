@@ -923,8 +923,9 @@ F0, F1          MY, pins east           stacked against the west edge from the n
 N0 to N7        R0 for even, MY for     against the north edge in back-to-back pairs,
                 odd                     starting 14 um east of the FIFO, with 10 um
                                         channels between pairs
-C0 to C3        R0, pins west           one abutted column at 36% of the width, centred
-                                        in the height under the neighbour row
+C0 to C3        R0, pins west           one column at 36% of the width with 6 um
+                                        channels between banks, centred in the height
+                                        under the neighbour row
 L0 to L3        MY for L0 and L2, R0    against the south edge at 68% of the width, two
                 for L1 and L3           facing pairs (L0 with L1 above L2 with L3) with a
                                         12 um channel in each
@@ -936,7 +937,8 @@ beside the FIFO is 14 um, because it holds the FIFO's input and head registers
 and their hold buffers. The channels of the neighbour row are 10 um, since the
 pins of two banks face each other in each. The level-store channels are 12 um,
 because the template selector that reads both row-parity macros of a region
-sits in them.
+sits in them. The context banks stand 6 um apart: stacked flush, the first
+read-data pin of each upper bank lay within the M4 spacing of the bank below.
 
 With the estimated core, the fit works out as follows:
 

@@ -138,11 +138,14 @@ if {$core_width - $level_east < 3 * $min_channel} {
 
 # Context banks in one column between decoder and coefficient decoder, pins west toward the model cache
 set ctx_west [expr {0.054 * round(0.36 * $core_width / 0.054)}]
-set ctx_bottom [expr {($nbr_bottom - 4 * $ctx_height) / 2}]
+# The banks stand a channel apart: stacked flush, the read_data[0] pin of each bank lay too close to the bank
+# below for the M4 spacing rule.
+set ctx_gap $min_channel
+set ctx_bottom [expr {($nbr_bottom - 4 * $ctx_height - 3 * $ctx_gap) / 2}]
 set y $ctx_bottom
 foreach bank $ctx_banks {
   place $bank $ctx_west $y R0
-  set y [expr {$y + $ctx_height}]
+  set y [expr {$y + $ctx_height + $ctx_gap}]
 }
 
 # Fixed macros, halos and rows
