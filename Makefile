@@ -95,72 +95,107 @@ $(BUILD)/clock.stamp: scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc 
 	$(call stamp,openroad -version)
 
 # Stages
+# Each stage's wall time goes to logs/stage_times.txt, for the run records
+define stage_start
+	@mkdir -p $(LOGS); echo "$$(date +%s) start $(notdir $@)" >> $(LOGS)/stage_times.txt
+endef
+define stage_end
+	@echo "$$(date +%s) end $(notdir $@)" >> $(LOGS)/stage_times.txt
+endef
+
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log > /dev/null
 	@grep -E '^ +[0-9]+ +[0-9.E+]+ cells$$' $(BUILD)/reports/synth_stat.txt || true
+	$(call stage_end)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log | { grep -E '^outline|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log | { grep -E 'PSM-0040|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log | { grep -E '^scan:|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/global.odb: $(BUILD)/global.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global.log | { grep -E '^stitch:|GPL-1014|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log | { grep -E '^place:|RSZ-00(39|38|94)|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^cts:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
 	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/cts_shift.log \
 	  | { grep -E '^cts_shift:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/groute.log \
 	  | { grep -E 'GRT-0(096|097|115|116)|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/route.log | { grep -E 'DRT-0199|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	FROM=routed $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 \
 	  || { tail -n 5 $(LOGS)/extract_routed.log; exit 1; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log | { grep -E '^finish:|DPL-|ERROR|Error' || true; }
+	$(call stage_end)
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 	@test -f $@
 
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
+	$(call stage_start)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/stream.log
+	$(call stage_end)
 
 $(BUILD)/reports/final.done: $(BUILD)/final_reports.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	for mode in func scan_shift; do \
 	  MODE=$$mode STAGE=final SPEF=$(BUILD)/final.spef $(OPENROAD) flow/report.tcl 2>&1 \
 	    | tee $(LOGS)/report_final_$$mode.log | { grep -E '^(check_setup|ss|ff|  )|ERROR|Error' || true; } || exit 1; \
 	done
 	touch $@
+	$(call stage_end)
 
 $(BUILD)/reports/clock.done: $(BUILD)/clock.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	for corner in SS FF; do \
 	  DB=$(BUILD)/final.odb CORNER=$$corner SPEF=$(BUILD)/final.spef OUT=$(BUILD)/reports/clock_final_$$corner.rpt \
@@ -169,14 +204,17 @@ $(BUILD)/reports/clock.done: $(BUILD)/clock.stamp
 	  cat $(BUILD)/reports/clock_final_$$corner.rpt; \
 	done
 	touch $@
+	$(call stage_end)
 
 $(BUILD)/reports/placed.done: $(BUILD)/reports.stamp
+	$(call stage_start)
 	@mkdir -p $(LOGS)
 	for mode in func scan_shift; do \
 	  MODE=$$mode STAGE=placed $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report_placed_$$mode.log \
 	    | { grep -E '^(check_setup|ss|ff|  )|ERROR|Error' || true; } || exit 1; \
 	done
 	touch $@
+	$(call stage_end)
 
 # The test command: model self-test, the sign-off tool's function checks, and the flow through global
 # placement with its reports, the early sign-off run and the floorplan check
@@ -300,6 +338,7 @@ sim-scan-bad: $$(NETLIST) $(RECORD) $(SIM_MODELS)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad sim-xprop sim-xprop-bad sim-scan sim-scan-bad
 signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
+	$(call stage_start)
 	@rm -f $(BUILD)/reports/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/final.v; then \
@@ -310,6 +349,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	done
 	cat $(BUILD)/reports/own_checks.txt
 	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
+	$(call stage_end)
 	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt
 
 # The README's layout pictures: placed cells from the placed and final DEF, and routing from the GDS

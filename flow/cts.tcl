@@ -101,8 +101,10 @@ while {[llength [set found [long_leaves $block $clock_leaf_span_um]]]} {
 puts "cts: $split leaf buffers added, no leaf net now spans over $clock_leaf_span_um um"
 
 # Leaf drivers for the macros
-# Each macro clock pin gets a copy of the nearest leaf buffer, driven from that buffer's input, so that it takes
-# the same levels of tree as the flops around it and no leaf is loaded with a macro pin.
+# Each macro clock pin gets a copy of the nearest leaf buffer, so that no leaf is loaded with a macro pin. The copy
+# is driven from macro_clock_advance levels above that leaf, so the macro is clocked ahead of the flops around it:
+# its inputs ask 50 ps of hold against 34 ps of clock-to-output at FF, which took about five hold buffers an
+# input with the macros level with their flops, and its read paths, the slowest in the block, gain the same time.
 # A leaf serves a macro only if its input traces back to the macro's own clock port through buffers alone: the
 # nearest leaf can sit behind a clock gate, or on the other clock's tree.
 proc leaf_root {inst} {
@@ -119,6 +121,19 @@ proc leaf_root {inst} {
     set net [[$driver findITerm A] getNet]
   }
   return "NULL"
+}
+# The net that drives a buffer's input, or the one the given number of tree levels above it
+proc tree_net_above {inst levels} {
+  set net [[$inst findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 set leaves {}
 foreach inst [$block getInsts] {
@@ -163,7 +178,7 @@ foreach pair $macro_clocks {
   set driver [odb::dbInst_create $block [$nearest getMaster] macro_clkbuf_$index]
   set leaf_net [odb::dbNet_create $block macro_clk_$index]
   $leaf_net setSigType CLOCK
-  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+  [$driver findITerm A] connect [tree_net_above $nearest $macro_clock_advance]
   [$driver getFirstOutput] connect $leaf_net
   $iterm connect $leaf_net
   # Placed just outside the macro's halo, level with the pin
@@ -188,20 +203,11 @@ detailed_placement
 # Setup, then hold at both corners
 # Repair keeps a margin for the extracted parasitics of the routed layout, which the placement estimate lacks.
 estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max
+report_worst_slack -min
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-
-# Shift paths get their hold repair in test mode with the scan enable left free
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with scan_en at 1 the
-# gated registers' scan inputs would be left out. The enable is a constant in both of sign-off's modes, so its own
-# paths are held out of this pass.
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-unset_path_exceptions -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
 optimize_mirroring

@@ -25,7 +25,7 @@ repair_settings
 estimate_parasitics -placement
 puts "cts_shift: before repair"
 report_worst_slack -min
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -23,13 +23,13 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-unset_path_exceptions -from [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+
+# Hold between the clock domains, as the shift mode times it
+# In shift mode one test clock drives both trees. With the functional hold exceptions between the clocks taken
+# away, both clocks' edges meet at zero, so these hold checks equal the shift mode's, and setup is left as it was.
+unset_path_exceptions -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 20
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
 check_placement -verbose

@@ -101,6 +101,8 @@ set clock_cluster_diameter 30
 set clock_leaf_span_um 40
 set cts_setup_margin_ps 10
 set hold_margin_ps 10
+set shift_hold_margin_ps 2
+set macro_clock_advance 2
 
 # Routing and fill
 # Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3
