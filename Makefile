@@ -64,7 +64,7 @@ $(BUILD)/place.stamp: flow/place.tcl $(SETTINGS) constraints/func.sdc $(BUILD)/g
 $(BUILD)/reports.stamp: flow/report.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/cts.stamp: flow/cts.tcl flow/cts_shift.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc \
+$(BUILD)/cts.stamp: flow/cts.tcl flow/cts_shift.tcl flow/reorder.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc \
   $(BUILD)/placed.odb FORCE
 	$(call stamp,openroad -version)
 

@@ -860,7 +860,9 @@ Test
 
 The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and
 chain 15 is on ``ahb_hclk``, and the chains are stitched in placement order
-and balanced. The kit's scan flop has only an inverted output, so a chain
+and balanced. Once the clock tree is built, each chain keeps its flops and its
+first and last flop, and the flops between are regrouped by clock leaf, so
+that few shift steps run from an early leaf to a late one. The kit's scan flop has only an inverted output, so a chain
 inverts its data along the way. The three flops of the reset synchronizer are
 not scanned. They have no clear, so the scan step finds them by their instance
 names under ``u_rst``. No chain ends on the first stage of a synchronizer.
@@ -1008,9 +1010,15 @@ the trunk.
 
 The tree builder would put the macros on a tree of their own, so the flow
 takes the macro clock pins off the net while it builds the register tree. It
-then gives each pin a copy of the leaf buffer nearest to it, driven from that
-buffer's input, so the pin sits at the same depth of the tree as the flops
-around it.
+then gives each pin a copy of the nearest ungated leaf buffer, driven from the
+level of the tree whose arrival at the macro comes closest to 40 ps (SS)
+before the mean arrival of the core registers. The macro inputs ask 50 ps of
+hold against 34 ps of clock-to-output at FF, and the read paths, the slowest
+in the block, gain the same time.
+
+The fabric tree is small and runs far ahead of the core tree. Buffers at its
+root bring its mean arrival to the core's, since in shift mode one test clock
+drives both trees and the paths between the domains are timed for hold.
 
 ==========================================  =====================
 target                                      value

@@ -102,7 +102,7 @@ puts "cts: $split leaf buffers added, no leaf net now spans over $clock_leaf_spa
 
 # Leaf drivers for the macros
 # Each macro clock pin gets a copy of the nearest leaf buffer, so that no leaf is loaded with a macro pin. The copy
-# is driven from macro_clock_advance levels above that leaf, so the macro is clocked ahead of the flops around it:
+# is driven from the level of the tree that clocks the macro macro_clock_advance_ps ahead of the core registers:
 # its inputs ask 50 ps of hold against 34 ps of clock-to-output at FF, which took about five hold buffers an
 # input with the macros level with their flops, and its read paths, the slowest in the block, gain the same time.
 # A leaf serves a macro only if its input traces back to the macro's own clock port through buffers alone: the
@@ -122,19 +122,22 @@ proc leaf_root {inst} {
   }
   return "NULL"
 }
-# The net that drives a buffer's input, or the one the given number of tree levels above it
-proc tree_net_above {inst levels} {
+# The net that drives a buffer's input, and those above it up to the tree's root, without the port's net
+proc tree_nets_above {inst} {
+  set nets {}
   set net [[$inst findITerm A] getNet]
-  for {set level 0} {$level < $levels} {incr level} {
-    if {[llength [$net getBTerms]]} break
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend nets $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
     set net [[$driver findITerm A] getNet]
   }
-  return $net
+  return $nets
 }
+set macro_drivers {}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -178,7 +181,8 @@ foreach pair $macro_clocks {
   set driver [odb::dbInst_create $block [$nearest getMaster] macro_clkbuf_$index]
   set leaf_net [odb::dbNet_create $block macro_clk_$index]
   $leaf_net setSigType CLOCK
-  [$driver findITerm A] connect [tree_net_above $nearest $macro_clock_advance]
+  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
+  lappend macro_drivers [list $driver [tree_nets_above $nearest] [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   [$driver getFirstOutput] connect $leaf_net
   $iterm connect $leaf_net
   # Placed just outside the macro's halo, level with the pin
@@ -192,6 +196,84 @@ foreach pair $macro_clocks {
 }
 puts "cts: $index macro leaf drivers"
 global_connect
+
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival < 1e10} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} { error "cts: no clock arrival at the registers of $clock" }
+  return [expr {$sum / $count}]
+}
+
+# Each macro driver then takes the level of the tree whose arrival at the macro comes closest to
+# macro_clock_advance_ps before the core registers' mean, judged on every level in turn
+estimate_parasitics -placement
+set target [expr {[mean_arrival core_clk] - $macro_clock_advance_ps}]
+set levels [tcl::mathfunc::max {*}[lmap entry $macro_drivers {llength [lindex $entry 1]}]]
+set arrivals [dict create]
+for {set level 0} {$level < $levels} {incr level} {
+  foreach entry $macro_drivers {
+    lassign $entry driver nets
+    set net [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+  }
+  estimate_parasitics -placement
+  foreach entry $macro_drivers {
+    lassign $entry driver nets pin
+    dict set arrivals [$driver getName] $level [get_property $pin arrival_max_rise]
+  }
+}
+foreach entry $macro_drivers {
+  lassign $entry driver nets pin
+  set best 0
+  dict for {level arrival} [dict get $arrivals [$driver getName]] {
+    if {abs($arrival - $target) < abs([dict get $arrivals [$driver getName] $best] - $target)} { set best $level }
+  }
+  set net [lindex $nets [expr {min($best, [llength $nets] - 1)}]]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $net
+  puts [format "cts: %s on %s, %d levels above its leaf, %.1f ps against a target of %.1f at SS" \
+    [get_full_name $pin] [$net getName] $best [dict get $arrivals [$driver getName] $best] $target]
+}
+
+# The fabric tree is delayed to the core tree's mean arrival
+# The fabric tree is small and its registers were clocked about 100 ps (FF) to 160 ps (SS) before the core's. In
+# shift mode one test clock drives both trees, and the gap failed hold on every path between the domains and at
+# the ports, whose budgets count from the mean arrival of all registers. Buffers at the fabric root close it.
+estimate_parasitics -placement
+set fabric_root [[$block findBTerm ahb_hclk] getNet]
+set gap [expr {[mean_arrival core_clk] - [mean_arrival fabric_clk]}]
+puts [format "cts: fabric tree %.1f ps before the core tree at SS" $gap]
+set delays 0
+while {$gap > $fabric_delay_tolerance_ps} {
+  set loads [lmap iterm [$fabric_root getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clkbuf_fabric_delay_$delays]
+  set net [odb::dbNet_create $block clknet_fabric_delay_$delays]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $fabric_root
+  [$buffer getFirstOutput] connect $net
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set fabric_root $net
+  incr delays
+  estimate_parasitics -placement
+  set gap [expr {[mean_arrival core_clk] - [mean_arrival fabric_clk]}]
+}
+puts [format "cts: %d delay buffers at the fabric root, %.1f ps left at SS" $delays $gap]
+global_connect
+
+source flow/reorder.tcl
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -20,6 +20,8 @@ unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
 set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
+# Clock wires as the tree stage estimates them (cts.tcl): the platform's figure is for M2
+set_wire_rc -clock -layer M5
 repair_settings
 
 estimate_parasitics -placement

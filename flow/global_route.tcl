@@ -20,7 +20,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/cong
 # The incremental router stopped with an edge usage of 65534 (GRT-0228) on this design, and a whole route
 # takes about a minute.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 

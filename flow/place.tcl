@@ -48,7 +48,7 @@ foreach tie [list $tie_low $tie_high] {
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 set_case_analysis 0 [get_ports scan_en]
 
 # buffer_ports leaves the scan outputs unbuffered, since test_mode holds their gates at a constant, so each gets

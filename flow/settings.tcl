@@ -102,7 +102,13 @@ set clock_leaf_span_um 40
 set cts_setup_margin_ps 10
 set hold_margin_ps 10
 set shift_hold_margin_ps 2
-set macro_clock_advance 2
+set macro_clock_advance_ps 40
+set fabric_delay_tolerance_ps 10
+
+# Slew and load repair before routing keeps this share of each limit in hand: on the second pass's extracted
+# parasitics 21 data pins on routed nets stood 1 to 16% over the 150 ps limit
+set slew_margin_pct 20
+set cap_margin_pct 10
 
 # Routing and fill
 # Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3
