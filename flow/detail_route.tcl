@@ -1,8 +1,9 @@
 # Detailed routing of edec on M2 to M7
 source flow/settings.tcl
 
-# Detailed routing is most of the flow's time and runs alone, so it takes 14 threads whatever the others use.
-set_thread_count 14
+# Detailed routing is most of the flow's time, so it takes more threads than the other stages, pinned so that a
+# run repeats, and leaving a few cores for work beside it
+set_thread_count $route_threads
 
 read_db $build_dir/groute.odb
 read_guides $build_dir/route.guide
