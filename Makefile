@@ -224,7 +224,8 @@ check-floorplan-bad: $(DB)
 # Layout and gate-level checks
 # DB and NETLIST given on the command line replace these defaults. The prerequisites are expanded a second
 # time so that each target builds the input it will check.
-.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-scan sim-scan-bad
+.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-scan sim-scan-bad \
+  check-hold-buffers check-hold-buffers-bad
 .SECONDEXPANSION:
 SIM := $(BUILD)/sim
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
@@ -232,7 +233,7 @@ SIM_MODELS := $(SIM)/cells.v tb/icg_cells.v $(MACRO_MODELS)
 RECORD ?= $(BUILD)/reports/scan_chains.rpt
 $(BUILD)/reports/scan_chains.rpt: $(BUILD)/global.odb
 	@test -f $@
-check-layout check-layout-bad: DB = $(BUILD)/final.odb
+check-layout check-layout-bad check-hold-buffers check-hold-buffers-bad: DB = $(BUILD)/final.odb
 sim-xprop sim-xprop-bad: NETLIST = $(BUILD)/synth.v
 sim-scan sim-scan-bad: NETLIST = $(BUILD)/final.v
 
@@ -255,6 +256,24 @@ check-layout-bad: $$(DB)
 	  grep -m 1 "^FAIL .*$$rule" $(LOGS)/check_layout_bad.log || { echo "check-layout-bad: no failure for $$rule"; exit 1; }; \
 	done
 	@echo "check-layout-bad: the check failed on each broken rule, as it must"
+
+# Hold buffers against the standard-cell area, on any database from the clock tree on
+HOLD_LIMIT ?= 10
+HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.rpt
+check-hold-buffers: $$(DB)
+	DB=$(DB) LIMIT_PCT=$(HOLD_LIMIT) OUT=$(HOLD_REPORT) $(OPENROAD) scripts/hold_buffers.tcl
+
+# The check must fail on a copy whose hold buffers are swapped to a larger buffer
+check-hold-buffers-bad: $$(DB)
+	@mkdir -p $(LOGS)
+	DB=$(DB) OUT=$(BUILD)/hold_buffers_bad.odb $(OPENROAD) tests/cases/hold_buffers_bad.tcl > $(LOGS)/hold_buffers_bad.log 2>&1
+	@if DB=$(BUILD)/hold_buffers_bad.odb LIMIT_PCT=$(HOLD_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
+	    > $(LOGS)/check_hold_buffers_bad.log 2>&1; then \
+	  echo "check-hold-buffers-bad: the check passed hold buffers over $(HOLD_LIMIT)% of the area"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL hold buffers take' $(LOGS)/check_hold_buffers_bad.log \
+	  || { echo "check-hold-buffers-bad: the check failed for another reason"; tail -n 3 $(LOGS)/check_hold_buffers_bad.log; exit 1; }
+	@echo "check-hold-buffers-bad: the check failed, as it must"
 
 sim-xprop: $$(NETLIST) $(SIM_MODELS)
 	python3 scripts/sim_xprop.py --netlist $(NETLIST) --work $(SIM)/xprop --models $(SIM_MODELS)
@@ -298,7 +317,8 @@ sim-scan-bad: $$(NETLIST) $(RECORD) $(SIM_MODELS)
 # list of results is in reports/own_checks.txt, and the target fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures, after a change that moves them
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-layout check-layout-bad sim-xprop sim-xprop-bad sim-scan sim-scan-bad
+OWN_CHECKS := check-layout check-layout-bad check-hold-buffers check-hold-buffers-bad sim-xprop sim-xprop-bad sim-scan \
+  sim-scan-bad
 signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	@rm -f $(BUILD)/reports/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
