@@ -275,6 +275,48 @@ check-hold-buffers-bad: $$(DB)
 	  || { echo "check-hold-buffers-bad: the check failed for another reason"; tail -n 3 $(LOGS)/check_hold_buffers_bad.log; exit 1; }
 	@echo "check-hold-buffers-bad: the check failed, as it must"
 
+# B0 checks: its limits against the locked A0 limits, and its macros and power grid against the ECO's start
+B0_BUILD := build/edec_b0
+B0_START ?= $(BUILD)/final.odb
+.PHONY: b0-limits check-b0-limits check-b0-limits-bad check-frozen-layout check-frozen-layout-bad check-b0
+b0-limits:
+	python3 scripts/b0_limits.py
+
+check-b0-limits:
+	python3 scripts/b0_limits.py --check
+
+# The comparison must fail on a copy of the B0 limits with one A0 limit raised
+check-b0-limits-bad:
+	@mkdir -p $(LOGS)
+	sed -f tests/cases/b0_limits_bad.sed signoff/edec_b0.limits.toml > $(BUILD)/b0_limits_bad.toml
+	@if python3 scripts/b0_limits.py --check --out $(BUILD)/b0_limits_bad.toml > $(LOGS)/b0_limits_bad.log 2>&1; then \
+	  echo "check-b0-limits-bad: the comparison passed a raised limit"; exit 1; \
+	fi
+	@grep -m 1 'ir_drop_pct' $(LOGS)/b0_limits_bad.log || { echo "check-b0-limits-bad: no failure for ir_drop_pct"; exit 1; }
+	@echo "check-b0-limits-bad: the comparison failed, as it must"
+
+check-frozen-layout: $(B0_START) $(B0_BUILD)/final.odb
+	START=$(B0_START) DB=$(B0_BUILD)/final.odb OUT=$(B0_BUILD)/reports/frozen_layout.rpt $(OPENROAD) scripts/frozen_layout.tcl
+
+# The comparison must fail on a copy of the start with a macro moved and an M9 strap taken out, and name both
+check-frozen-layout-bad: $(B0_START)
+	@mkdir -p $(LOGS)
+	DB=$(B0_START) OUT=$(BUILD)/frozen_layout_bad.odb $(OPENROAD) tests/cases/frozen_layout_bad.tcl > $(LOGS)/frozen_layout_bad.log 2>&1
+	@if START=$(B0_START) DB=$(BUILD)/frozen_layout_bad.odb $(OPENROAD) scripts/frozen_layout.tcl \
+	    > $(LOGS)/check_frozen_layout_bad.log 2>&1; then \
+	  echo "check-frozen-layout-bad: the comparison passed a moved macro and a missing strap"; exit 1; \
+	fi
+	@for item in 'FAIL macros' 'FAIL power grid'; do \
+	  grep -m 1 "^$$item" $(LOGS)/check_frozen_layout_bad.log || { echo "check-frozen-layout-bad: no $$item"; exit 1; }; \
+	done
+	@echo "check-frozen-layout-bad: the comparison failed on both, as it must"
+
+# B0's own checks, each with its failing input; hold buffers of A0 and B0 together against 10%
+check-b0: $(B0_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-hold-buffers DB=$(B0_BUILD)/final.odb HOLD_REPORT=$(B0_BUILD)/reports/hold_buffers.rpt
+	$(MAKE) --no-print-directory check-hold-buffers-bad DB=$(B0_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-frozen-layout check-frozen-layout-bad check-b0-limits check-b0-limits-bad
+
 sim-xprop: $$(NETLIST) $(SIM_MODELS)
 	python3 scripts/sim_xprop.py --netlist $(NETLIST) --work $(SIM)/xprop --models $(SIM_MODELS)
 
