@@ -374,6 +374,82 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt
 
+# Hand-off views
+# make views writes A0's views to build/views/a0, and B0's to build/views/b0 once build/edec_b0 holds its final
+# database, by the same rules. Each revision's timing reports come from its whole sign-off run, which must have
+# run first.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func scan_shift
+.PHONY: views views-a0 views-b0
+views: views-a0 $(if $(wildcard $(B0_BUILD)/final.odb),views-b0)
+
+# Arguments: revision, build folder, SDC folder, sign-off output folder
+define view_rules
+views-$(1): $(addprefix $(VIEWS)/$(1)/,edec.gds edec.spef edec.lef edec.v edec_physical.v \
+  $(foreach mode,$(VIEW_MODES),edec_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),edec_$(corner).lib) timing/done)
+	@ls -l $(VIEWS)/$(1)
+
+$(VIEWS)/$(1)/edec.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/edec.spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/edec.lef $(VIEWS)/$(1)/edec.v $(VIEWS)/$(1)/edec_physical.v &: $(2)/final.odb flow/views_physical.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb OUT_DIR=$(VIEWS)/$(1) $(OPENROAD) flow/views_physical.tcl > $(VIEWS)/$(1)/logs/physical.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/physical.log; exit 1; }
+
+$(VIEWS)/$(1)/edec_func.sdc $(VIEWS)/$(1)/work/edec_func_model.sdc &: $(2)/final.odb $(2)/final.spef $(3)/func.sdc \
+  flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs $(VIEWS)/$(1)/work
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(3)/func.sdc OUT=$(VIEWS)/$(1)/edec_func.sdc \
+	  MODEL=$(VIEWS)/$(1)/work/edec_func_model.sdc $(OPENROAD) flow/views_sdc.tcl > $(VIEWS)/$(1)/logs/sdc_func.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/sdc_func.log; exit 1; }
+	@grep '^views_sdc:' $(VIEWS)/$(1)/logs/sdc_func.log
+
+$(VIEWS)/$(1)/edec_scan_shift.sdc: $(2)/final.odb $(2)/final.spef $(3)/scan_shift.sdc flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(3)/scan_shift.sdc OUT=$$@ $(OPENROAD) flow/views_sdc.tcl \
+	  > $(VIEWS)/$(1)/logs/sdc_scan_shift.log 2>&1 || { tail -n 5 $(VIEWS)/$(1)/logs/sdc_scan_shift.log; exit 1; }
+	@grep '^views_sdc:' $(VIEWS)/$(1)/logs/sdc_scan_shift.log
+
+# One session for each corner
+$(VIEWS)/$(1)/edec_%.lib: $(2)/final.odb $(2)/final.spef $(VIEWS)/$(1)/work/edec_func_model.sdc flow/views_liberty.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(VIEWS)/$(1)/work/edec_func_model.sdc CORNER=$$* OUT=$$@ \
+	  $(OPENROAD) flow/views_liberty.tcl > $(VIEWS)/$(1)/logs/liberty_$$*.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/liberty_$$*.log; exit 1; }
+
+$(VIEWS)/$(1)/timing/done: $(4)/report.json
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner; \
+	  cp $(4)/timing/$$$$mode/$$$$corner/*.rpt $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/ || exit 1; \
+	  test -s $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/setup.rpt -a -s $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/hold.rpt \
+	    || { echo "views: no setup or hold report for $$$$mode at $$$$corner in $(4)"; exit 1; }; \
+	done; done
+	cp $(4)/report.json $(VIEWS)/$(1)/timing/signoff_report.json
+	touch $$@
+endef
+
+$(eval $(call view_rules,a0,$(BUILD),constraints,build/signoff/edec))
+$(eval $(call view_rules,b0,$(B0_BUILD),eco/constraints,build/signoff/edec_b0))
+
+$(addprefix build/signoff/,edec/report.json edec_b0/report.json):
+	@echo "views: $@ is missing; the revision's whole sign-off run (make signoff) writes it"; exit 1
+
+# Generated tables of the integration notes, from A0's final database and Liberty views. DOC_COMMIT names the
+# commit that the database was built from.
+DOC_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: integration-tables
+integration-tables: $(BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/a0/edec_$(corner).lib)
+	DB=$(BUILD)/final.odb OUT=doc/integration_pins.rst COMMIT=$(DOC_COMMIT) $(OPENROAD) scripts/pin_tables.tcl \
+	  | grep '^pin_tables:'
+	python3 scripts/boundary_table.py --views $(VIEWS)/a0 --commit $(DOC_COMMIT) --out doc/integration_boundary.rst
+
 # The README's layout pictures: placed cells from the placed and final DEF, and routing from the GDS
 picture: $(BUILD)/placed.odb $(BUILD)/final.def $(BUILD)/final.gds
 	echo "read_db $<; write_def $(BUILD)/placed.def" > $(BUILD)/write_def.tcl
