@@ -1,0 +1,207 @@
+edec integration notes
+======================
+
+``edec`` is the entropy decoder of one decoder core, and the SoC places it
+twice, once in each core. It is a flat hard macro in ASAP7 with a die of
+187.488 x 126.900 um, 62,647 placed standard cells and 18 SRAM macros. The
+core clock ``clk`` runs at 850 MHz and the AHB-Lite clock ``ahb_hclk`` at
+400 MHz, asynchronous to it. Both copies use the same views, whose files and
+make target are listed in "edec hand-off views". What the ports do is given in
+"edec interface". This note gives what the top needs to place, clock, time,
+reset, test and supply the block.
+
+The figures come from the second full pass of A0 at commit c8d4b27. Timing,
+power and drop are those of its whole sign-off run (run 2 of the run record
+"Second full pass", ``make signoff`` at c8d4b27), and the pin tables and port
+timing are read from its final database and from the Liberty views that
+``make views`` wrote from it. All of them will be refreshed from the final
+pass, and B0's from its own run.
+
+Placement
+---------
+
+The pins lie on the west, east and south edges, and the north edge has none.
+The bitstream and AHB-Lite pins face west, toward the stream DMA and the
+fabric, and the reconstruction ports face east. The abstract blocks M1 to M9
+over the whole die, so the top routes no signal across the block and meets it
+only at its pins and its M9 supply straps. The block's signals use M2 to M7.
+
+Pins
+----
+
+.. include:: integration_pins.rst
+
+The bits of a bus do not follow their index along an edge, so the top takes
+each pin's place from the LEF abstract or from the tables above.
+``scripts/pin_tables.tcl`` writes these tables from a final database
+(``make integration-tables``).
+
+Clocks
+------
+
+``clk`` carries ``core_clk`` in ``func``, ``ahb_hclk`` carries ``fabric_clk``,
+and in ``scan_shift`` the tester's ``scan_clk`` of 10 ns drives both. Each port
+feeds a tree inside the block, and the top must balance its own tree to the
+block's insertion delay, so that its flops at the ports are clocked together
+with the block's port registers. The mean arrival is the one that the block's
+port budgets count from. The range is that of the Liberty view's clock-tree
+paths, derates included.
+
+==============  ======  ================  ====================  ===========
+clock port      corner  mean arrival      range in the view     input cap
+==============  ======  ================  ====================  ===========
+``clk``         SS      279 ps            210 to 303 ps         18.8 fF
+``clk``         TT      211 ps            164 to 234 ps         19.2 fF
+``clk``         FF      173 ps            137 to 198 ps         19.8 fF
+``ahb_hclk``    SS      130 ps            101 to 121 ps         13.7 fF
+``ahb_hclk``    TT      97 ps             79 to 93 ps           14.0 fF
+``ahb_hclk``    FF      78 ps             66 to 77 ps           14.6 fF
+==============  ======  ================  ====================  ===========
+
+The two columns count different things. The mean is taken over every
+register of the tree, as the sign-off run measured it, and the range is the
+clock-tree path that ``write_timing_model`` puts in the view. On ``ahb_hclk``
+the mean lies above that range. In ``scan_shift`` the mean arrival of
+``scan_clk`` is 274 ps at SS, 207 ps at TT and 170 ps at FF.
+
+Port timing
+-----------
+
+Inside the block every budget counts from the mean clock arrival at its
+registers. At ``func`` the outside has 588 ps of the 1,176 ps core period on
+the bitstream port and the scan ports, 765 ps on the reconstruction ports and
+1.0 ns of the 2.5 ns fabric period on the AHB-Lite port and ``irq``, as "edec
+interface", section "Ports", gives them. In ``scan_shift`` every port has
+5.0 ns outside.
+
+At the boundary the top sees these budgets through the Liberty views, with
+the tree inside the block counted. The tables below give the worst figure of
+each group of ports, against the rising edge at the clock pin. For an input,
+setup is how long before that edge the data must be at the pin, and hold how
+long after it the data must stay. For an output, the latest and earliest
+figures bound the change at the pin after the edge, into 5 fF.
+
+.. include:: integration_boundary.rst
+
+For example, a ``bs_data`` bit at SS must reach its pin 31 ps before the
+rising edge at ``clk``, so the top has 1,145 ps from that edge to its pin, and
+must hold it 166 ps after the edge. The large hold figures follow from the
+insertion delay, since the input registers see the edge about 280 ps after the
+pin. ``test_mode`` and ``scan_en`` are held at 0 in ``func``, and the scan
+outputs are then constant 0, so the views have no arcs for them.
+``scripts/boundary_table.py`` writes these tables from the Liberty views
+(``make integration-tables``).
+
+The views leave out the ports' drivers, since the top times its own. The
+block was signed off with every input driven by ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 5 fF, and a weaker driver or a larger load than these
+is not covered by its sign-off.
+
+Resets
+------
+
+Each domain has its own active-low reset, and the two may come in either
+order or alone. At power-on both must be asserted with both clocks running.
+
+=================  ============  ==================================================================
+reset              domain        requirement
+=================  ============  ==================================================================
+``rst_n``          ``clk``       asynchronous at both edges, low over at least two rising edges of
+                                 ``clk`` with ``clk`` running
+``ahb_hresetn``    ``ahb_hclk``  asserted and released in step with ``ahb_hclk``, as AHB requires,
+                                 and low at one rising edge at least
+=================  ============  ==================================================================
+
+After ``rst_n`` rises, ``bs_ready`` rises at the third edge of ``clk``, and
+STATUS bit 1 falls within nine ``ahb_hclk`` cycles. A START written before
+that is ignored, so firmware waits for STATUS bit 1 to read 0 before its first
+START. The fabric takes an access in the first ``ahb_hclk`` cycle after
+``ahb_hresetn`` rises. What each reset alone does in mid-traffic is given in
+"edec interface", section "Resets".
+
+Scan
+----
+
+The block has 16 scan chains, stitched by placement. The scan flop has only
+an inverted output, so a chain inverts its data along the way.
+
+=========  ============  ============  =====================================
+chains     clock port    flops         ports
+=========  ============  ============  =====================================
+0 to 14    ``clk``       523 or 524    ``scan_in[0]`` to ``scan_in[14]``,
+                                       ``scan_out[0]`` to ``scan_out[14]``
+15         ``ahb_hclk``  258           ``scan_in[15]``, ``scan_out[15]``
+=========  ============  ============  =====================================
+
+=============  ===================  ==========================================
+pin            shift                operation
+=============  ===================  ==========================================
+``scan_en``    1                    0
+``test_mode``  1                    0
+``rst_n``      held at 1            functional reset
+``clk``        ``scan_clk``, 10 ns  ``core_clk``
+``ahb_hclk``   ``scan_clk``, 10 ns  ``fabric_clk``
+=============  ===================  ==========================================
+
+``test_mode`` lets ``rst_n`` reach the core flops without the reset
+synchronizer, and it gates every ``scan_out``, which reads 0 in operation.
+``scan_en`` alone is the test enable of the clock gates. Shift is timed with
+5.0 ns outside on every port. Sign-off times only ``func`` and
+``scan_shift``, so the top must time the capture cycle under its own test
+constraints.
+
+Supplies and static drop
+------------------------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 17 of each, which the supply
+table above gives. The top must connect every strap along its length, since
+the block's drop was computed with each strap held at the supply over its
+whole length.
+
+==========  ==========================  ============
+rail        drop inside the block (TT)  left for the top
+==========  ==========================  ============
+``VDD``     1.66% (11.6 mV)             0.34% (2.4 mV)
+``VSS``     1.53% (10.7 mV)             0.47% (3.3 mV)
+==========  ==========================  ============
+
+The block's drop is the sign-off run's static analysis at 94.1 mW, the
+workload's power at TT with 1.5 mW for each SRAM macro, at 0.7 V. The drops of
+the levels add, so the top's grid from its bumps to each copy's M9 straps must
+stay within the 2% of each rail less the block's own drop, the last column
+above.
+
+A0 and B0
+---------
+
+B0 is an ECO on the routed A0 database for the chip's revised hold and
+transition rules. It adds hold buffers and resizes data-path cells and leaves
+everything that the top sees in the layout unchanged.
+
+=============================  ==============================  ==============================
+item                           A0                              B0
+=============================  ==============================  ==============================
+hold uncertainty               5 ps                            10 ps at SS and FF
+data-net transition            at most 150 ps                  at most 110 ps
+setup                          met at 850 MHz, 35 ps           the same
+                               uncertainty
+function and ports             RTL frozen                      the same, proved equivalent
+pins, outline, macros,         as placed and routed            unchanged
+clock tree, power grid
+standard cells                 62,647 placed                   A0's, at most 1,252 of them
+                                                               moved, with hold buffers added
+                                                               and data-path cells resized
+hold buffers                   6,616, 5.79% of the             A0's and B0's together under
+                               standard-cell area              10%
+=============================  ==============================  ==============================
+
+A0's hold-buffer count and share come from ``make check-hold-buffers`` on the
+final database of the second pass. The limits of B0 are derived in "edec
+specification", section "Hold and the B0 stepping".
+
+For the top, the LEF abstract and the pin tables of B0 equal A0's, and the
+supply straps and clock ports stay where they are. The Liberty views, the
+netlists, the SPEF and the GDS differ, so a top that changes from A0 to B0
+takes all of B0's views together. Insertion delays and port timing move by the
+few picoseconds that the added buffers and resized cells give, and B0's own
+views give its figures.

@@ -1,0 +1,49 @@
+Hand-off views
+==============
+
+Chip integration receives ``edec`` as a hard macro, in both revisions. ``make
+views`` writes the views of A0 to ``build/views/a0`` and, once
+``build/edec_b0`` holds the final database of the B0 ECO, those of B0 to
+``build/views/b0`` by the same rules. They are build products and are never
+committed. The flow's final stage must have run first (``make gds``), and each
+revision's whole sign-off run (``make signoff`` for A0), since the timing
+reports are copied from it. The target takes about six minutes a revision.
+
+====================================  ================================================================
+file                                  contents
+====================================  ================================================================
+``edec.gds``                          layout, streamed by the flow's final stage
+``edec.lef``                          abstract from ``write_abstract_lef -bloat_occupied_layers``, with
+                                      the signal pins, the M9 supply straps and every wired layer
+                                      blocked over the die
+``edec_SS.lib``, ``edec_TT.lib``,     timing models of ``func`` from ``write_timing_model``, each
+``edec_FF.lib``                       corner in an OpenROAD session of its own
+``edec.v``                            netlist without fill and tap cells
+``edec_physical.v``                   netlist with fill and tap cells and the supply connections
+``edec.spef``                         parasitics of the final layout, from the flow's extraction
+``edec_func.sdc``,                    constraints of each mode, which stand alone
+``edec_scan_shift.sdc``
+``timing/MODE/CORNER/*.rpt``          setup, hold, slew, capacitance, fanout, skew, period and pulse
+                                      width reports of the whole sign-off run
+``timing/signoff_report.json``        the sign-off run's figures and verdict
+====================================  ================================================================
+
+The sign-off SDC in ``constraints/`` (``eco/constraints/`` for B0) counts each
+port budget from the register pin nearest the clock's mean arrival, which it
+finds through a procedure of the sign-off tool. ``flow/views_sdc.tcl`` reads
+that SDC on the final database with SS, TT and FF loaded, takes the pin that
+the procedure chose, and writes the SDC again with the pin named. It also
+adds ``set_propagated_clock``, since the tree is built. A tool at the top can
+read the result with the block's netlist and SPEF and nothing else.
+
+The Liberty models come from the ``func`` SDC without ``set_driving_cell``,
+because ``write_timing_model`` would otherwise count the clock port's driving
+cell into every arc, and the top adds its own drivers. Each corner has a
+session of its own because with several corners loaded every model would get
+the slow corner's clock-to-output. The models keep the block's 5% derates and
+the 10% on the macros, whose Liberty is typical only, so the macro paths in
+them are estimates.
+
+On the final database of the second full pass (commit c8d4b27), the SS and
+FF sessions of ``make views`` report +15.9 ps of setup and -1.9 ps of hold in
+``func``, which are the whole sign-off run's figures.
