@@ -78,6 +78,8 @@ scheme = "qualified"
 from = ["u_regs.done_data"]
 reason = "slice status held in the core domain from the end of a slice, taken by the fabric when the synchronized done toggle changes"
 
+# The design review's faults are planted in the RTL, which B0 keeps, and signoff/edec.toml catches them there
+
 # Function, clock tree, pins and outline stay as A0 left them. Macros and the power grid are held by
 # scripts/frozen_layout.tcl, since no key here covers them without freezing every cell.
 [frozen]
