@@ -262,7 +262,8 @@ check-floorplan-bad: $(DB)
 # Layout and gate-level checks
 # DB and NETLIST given on the command line replace these defaults. The prerequisites are expanded a second
 # time so that each target builds the input it will check.
-.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-scan sim-scan-bad
+.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-scan sim-scan-bad \
+  check-hold-buffers check-hold-buffers-bad
 .SECONDEXPANSION:
 SIM := $(BUILD)/sim
 MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
@@ -270,7 +271,7 @@ SIM_MODELS := $(SIM)/cells.v tb/icg_cells.v $(MACRO_MODELS)
 RECORD ?= $(BUILD)/reports/scan_chains.rpt
 $(BUILD)/reports/scan_chains.rpt: $(BUILD)/global.odb
 	@test -f $@
-check-layout check-layout-bad: DB = $(BUILD)/final.odb
+check-layout check-layout-bad check-hold-buffers check-hold-buffers-bad: DB = $(BUILD)/final.odb
 sim-xprop sim-xprop-bad: NETLIST = $(BUILD)/synth.v
 sim-scan sim-scan-bad: NETLIST = $(BUILD)/final.v
 
@@ -293,6 +294,66 @@ check-layout-bad: $$(DB)
 	  grep -m 1 "^FAIL .*$$rule" $(LOGS)/check_layout_bad.log || { echo "check-layout-bad: no failure for $$rule"; exit 1; }; \
 	done
 	@echo "check-layout-bad: the check failed on each broken rule, as it must"
+
+# Hold buffers against the standard-cell area, on any database from the clock tree on
+HOLD_LIMIT ?= 10
+HOLD_REPORT ?= $(BUILD)/reports/hold_buffers.rpt
+check-hold-buffers: $$(DB)
+	DB=$(DB) LIMIT_PCT=$(HOLD_LIMIT) OUT=$(HOLD_REPORT) $(OPENROAD) scripts/hold_buffers.tcl
+
+# The check must fail on a copy whose hold buffers are swapped to a larger buffer
+check-hold-buffers-bad: $$(DB)
+	@mkdir -p $(LOGS)
+	DB=$(DB) OUT=$(BUILD)/hold_buffers_bad.odb $(OPENROAD) tests/cases/hold_buffers_bad.tcl > $(LOGS)/hold_buffers_bad.log 2>&1
+	@if DB=$(BUILD)/hold_buffers_bad.odb LIMIT_PCT=$(HOLD_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
+	    > $(LOGS)/check_hold_buffers_bad.log 2>&1; then \
+	  echo "check-hold-buffers-bad: the check passed hold buffers over $(HOLD_LIMIT)% of the area"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL hold buffers take' $(LOGS)/check_hold_buffers_bad.log \
+	  || { echo "check-hold-buffers-bad: the check failed for another reason"; tail -n 3 $(LOGS)/check_hold_buffers_bad.log; exit 1; }
+	@echo "check-hold-buffers-bad: the check failed, as it must"
+
+# B0 checks: its limits against the locked A0 limits, and its macros and power grid against the ECO's start
+B0_BUILD := build/edec_b0
+B0_START ?= $(BUILD)/final.odb
+.PHONY: b0-limits check-b0-limits check-b0-limits-bad check-frozen-layout check-frozen-layout-bad check-b0
+b0-limits:
+	python3 scripts/b0_limits.py
+
+check-b0-limits:
+	python3 scripts/b0_limits.py --check
+
+# The comparison must fail on a copy of the B0 limits with one A0 limit raised
+check-b0-limits-bad:
+	@mkdir -p $(LOGS)
+	sed -f tests/cases/b0_limits_bad.sed signoff/edec_b0.limits.toml > $(BUILD)/b0_limits_bad.toml
+	@if python3 scripts/b0_limits.py --check --out $(BUILD)/b0_limits_bad.toml > $(LOGS)/b0_limits_bad.log 2>&1; then \
+	  echo "check-b0-limits-bad: the comparison passed a raised limit"; exit 1; \
+	fi
+	@grep -m 1 'ir_drop_pct' $(LOGS)/b0_limits_bad.log || { echo "check-b0-limits-bad: no failure for ir_drop_pct"; exit 1; }
+	@echo "check-b0-limits-bad: the comparison failed, as it must"
+
+check-frozen-layout: $(B0_START) $(B0_BUILD)/final.odb
+	START=$(B0_START) DB=$(B0_BUILD)/final.odb OUT=$(B0_BUILD)/reports/frozen_layout.rpt $(OPENROAD) scripts/frozen_layout.tcl
+
+# The comparison must fail on a copy of the start with a macro moved and an M9 strap taken out, and name both
+check-frozen-layout-bad: $(B0_START)
+	@mkdir -p $(LOGS)
+	DB=$(B0_START) OUT=$(BUILD)/frozen_layout_bad.odb $(OPENROAD) tests/cases/frozen_layout_bad.tcl > $(LOGS)/frozen_layout_bad.log 2>&1
+	@if START=$(B0_START) DB=$(BUILD)/frozen_layout_bad.odb $(OPENROAD) scripts/frozen_layout.tcl \
+	    > $(LOGS)/check_frozen_layout_bad.log 2>&1; then \
+	  echo "check-frozen-layout-bad: the comparison passed a moved macro and a missing strap"; exit 1; \
+	fi
+	@for item in 'FAIL macros' 'FAIL power grid'; do \
+	  grep -m 1 "^$$item" $(LOGS)/check_frozen_layout_bad.log || { echo "check-frozen-layout-bad: no $$item"; exit 1; }; \
+	done
+	@echo "check-frozen-layout-bad: the comparison failed on both, as it must"
+
+# B0's own checks, each with its failing input; hold buffers of A0 and B0 together against 10%
+check-b0: $(B0_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-hold-buffers DB=$(B0_BUILD)/final.odb HOLD_REPORT=$(B0_BUILD)/reports/hold_buffers.rpt
+	$(MAKE) --no-print-directory check-hold-buffers-bad DB=$(B0_BUILD)/final.odb
+	$(MAKE) --no-print-directory check-frozen-layout check-frozen-layout-bad check-b0-limits check-b0-limits-bad
 
 sim-xprop: $$(NETLIST) $(SIM_MODELS)
 	python3 scripts/sim_xprop.py --netlist $(NETLIST) --work $(SIM)/xprop --models $(SIM_MODELS)
@@ -336,7 +397,8 @@ sim-scan-bad: $$(NETLIST) $(RECORD) $(SIM_MODELS)
 # list of results is in reports/own_checks.txt, and the target fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures, after a change that moves them
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-layout check-layout-bad sim-xprop sim-xprop-bad sim-scan sim-scan-bad
+OWN_CHECKS := check-layout check-layout-bad check-hold-buffers check-hold-buffers-bad sim-xprop sim-xprop-bad sim-scan \
+  sim-scan-bad
 signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	$(call stage_start)
 	@rm -f $(BUILD)/reports/own_checks.txt
@@ -351,6 +413,82 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(call stage_end)
 	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt
+
+# Hand-off views
+# make views writes A0's views to build/views/a0, and B0's to build/views/b0 once build/edec_b0 holds its final
+# database, by the same rules. Each revision's timing reports come from its whole sign-off run, which must have
+# run first.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func scan_shift
+.PHONY: views views-a0 views-b0
+views: views-a0 $(if $(wildcard $(B0_BUILD)/final.odb),views-b0)
+
+# Arguments: revision, build folder, SDC folder, sign-off output folder
+define view_rules
+views-$(1): $(addprefix $(VIEWS)/$(1)/,edec.gds edec.spef edec.lef edec.v edec_physical.v \
+  $(foreach mode,$(VIEW_MODES),edec_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),edec_$(corner).lib) timing/done)
+	@ls -l $(VIEWS)/$(1)
+
+$(VIEWS)/$(1)/edec.gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/edec.spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS)/$(1)/edec.lef $(VIEWS)/$(1)/edec.v $(VIEWS)/$(1)/edec_physical.v &: $(2)/final.odb flow/views_physical.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb OUT_DIR=$(VIEWS)/$(1) $(OPENROAD) flow/views_physical.tcl > $(VIEWS)/$(1)/logs/physical.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/physical.log; exit 1; }
+
+$(VIEWS)/$(1)/edec_func.sdc $(VIEWS)/$(1)/work/edec_func_model.sdc &: $(2)/final.odb $(2)/final.spef $(3)/func.sdc \
+  flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs $(VIEWS)/$(1)/work
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(3)/func.sdc OUT=$(VIEWS)/$(1)/edec_func.sdc \
+	  MODEL=$(VIEWS)/$(1)/work/edec_func_model.sdc $(OPENROAD) flow/views_sdc.tcl > $(VIEWS)/$(1)/logs/sdc_func.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/sdc_func.log; exit 1; }
+	@grep '^views_sdc:' $(VIEWS)/$(1)/logs/sdc_func.log
+
+$(VIEWS)/$(1)/edec_scan_shift.sdc: $(2)/final.odb $(2)/final.spef $(3)/scan_shift.sdc flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(3)/scan_shift.sdc OUT=$$@ $(OPENROAD) flow/views_sdc.tcl \
+	  > $(VIEWS)/$(1)/logs/sdc_scan_shift.log 2>&1 || { tail -n 5 $(VIEWS)/$(1)/logs/sdc_scan_shift.log; exit 1; }
+	@grep '^views_sdc:' $(VIEWS)/$(1)/logs/sdc_scan_shift.log
+
+# One session for each corner
+$(VIEWS)/$(1)/edec_%.lib: $(2)/final.odb $(2)/final.spef $(VIEWS)/$(1)/work/edec_func_model.sdc flow/views_liberty.tcl
+	@mkdir -p $(VIEWS)/$(1)/logs
+	DB=$(2)/final.odb SPEF=$(2)/final.spef SDC=$(VIEWS)/$(1)/work/edec_func_model.sdc CORNER=$$* OUT=$$@ \
+	  $(OPENROAD) flow/views_liberty.tcl > $(VIEWS)/$(1)/logs/liberty_$$*.log 2>&1 \
+	  || { tail -n 5 $(VIEWS)/$(1)/logs/liberty_$$*.log; exit 1; }
+
+$(VIEWS)/$(1)/timing/done: $(4)/report.json
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner; \
+	  cp $(4)/timing/$$$$mode/$$$$corner/*.rpt $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/ || exit 1; \
+	  test -s $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/setup.rpt -a -s $(VIEWS)/$(1)/timing/$$$$mode/$$$$corner/hold.rpt \
+	    || { echo "views: no setup or hold report for $$$$mode at $$$$corner in $(4)"; exit 1; }; \
+	done; done
+	cp $(4)/report.json $(VIEWS)/$(1)/timing/signoff_report.json
+	touch $$@
+endef
+
+$(eval $(call view_rules,a0,$(BUILD),constraints,build/signoff/edec))
+$(eval $(call view_rules,b0,$(B0_BUILD),eco/constraints,build/signoff/edec_b0))
+
+$(addprefix build/signoff/,edec/report.json edec_b0/report.json):
+	@echo "views: $@ is missing; the revision's whole sign-off run (make signoff) writes it"; exit 1
+
+# Generated tables of the integration notes, from A0's final database and Liberty views. DOC_COMMIT names the
+# commit that the database was built from.
+DOC_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: integration-tables
+integration-tables: $(BUILD)/final.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/a0/edec_$(corner).lib)
+	DB=$(BUILD)/final.odb OUT=doc/integration_pins.rst COMMIT=$(DOC_COMMIT) $(OPENROAD) scripts/pin_tables.tcl \
+	  | grep '^pin_tables:'
+	python3 scripts/boundary_table.py --views $(VIEWS)/a0 --commit $(DOC_COMMIT) --out doc/integration_boundary.rst
 
 # The README's layout pictures: placed cells from the placed and final DEF, and routing from the GDS
 picture: $(BUILD)/placed.odb $(BUILD)/final.def $(BUILD)/final.gds
