@@ -1100,10 +1100,10 @@ def read_case(prefix):
     picture = Picture(configuration[1] & 0x1FFF, (configuration[1] >> 16) & 0x1FFF)
     slices = []
     for index in range(count):
-        register, words, se_words, cg_words = configuration[2 + 4 * index: 6 + 4 * index]
+        register, words, se_words, cg_words, bins = configuration[2 + 5 * index: 7 + 5 * index]
         slices.append({"parameters": SliceParameters(register & 0x7F, (register >> 8) & 0x7F, bool(register >> 16 & 1)),
-                       "words": words, "se": se_words, "cg": cg_words})
-    ideal = configuration[2 + 4 * count]
+                       "words": words, "se": se_words, "cg": cg_words, "bins": bins})
+    ideal = configuration[2 + 5 * count]
     stream = [(value >> 128, value & ((1 << 128) - 1)) for value in read_hex(prefix + ".bs.hex")]
     return picture, slices, ideal, stream, read_hex(prefix + ".se.hex"), read_hex(prefix + ".cg.hex")
 
@@ -1121,7 +1121,7 @@ def check_case(prefix, lanes):
     if cg != cg_expected:
         problems.append("cg_ words differ")
     for index, (entry, result) in enumerate(zip(slices, results)):
-        if (entry["words"], entry["se"], entry["cg"]) != (result.words, len(result.se), len(result.cg)):
+        if (entry["words"], entry["se"], entry["cg"], entry["bins"]) != (result.words, len(result.se), len(result.cg), result.bins):
             problems.append("slice %d counts differ" % index)
         print("slice %d: %-12s ctus %4d bins %6d ideal %6d words %4d se %5d cg %5d" % (
             index, STATUS_NAMES[result.status], result.ctus, result.bins, result.ideal,

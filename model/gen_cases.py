@@ -395,11 +395,11 @@ class Case:
             if (encoded.se, encoded.cg, encoded.status) != (result.se, result.cg, result.status):
                 sys.exit("%s: slice %d decodes differently from its syntax" % (self.name, index))
         # Only the ideal count may depend on the lane count
-        outcome = [(result.status, result.se, result.cg, result.words) for result in results]
+        outcome = [(result.status, result.se, result.cg, result.words, result.bins) for result in results]
         for lanes in range(2, 9):
             if lanes != self.lanes:
                 others = decode_stream(self.picture, self.slices, self.stream, lanes)
-                if [(result.status, result.se, result.cg, result.words) for result in others] != outcome:
+                if [(result.status, result.se, result.cg, result.words, result.bins) for result in others] != outcome:
                     sys.exit("%s: outputs change with %d bypass lanes" % (self.name, lanes))
         self.results = results
         return results
@@ -620,7 +620,7 @@ def write_case(case, directory):
     prefix = os.path.join(directory, case.name)
     configuration = [len(case.slices), case.picture.register()]
     for parameters, result in zip(case.slices, results):
-        configuration += [parameters.register(), result.words, len(result.se), len(result.cg)]
+        configuration += [parameters.register(), result.words, len(result.se), len(result.cg), result.bins]
     configuration.append(sum(result.ideal for result in results))
     se = [word for result in results for word in result.se]
     cg = [word for result in results for word in result.cg]

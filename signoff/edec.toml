@@ -93,6 +93,12 @@ name = "fabric_running_from_reset"
 patch = "tests/faults/fabric_running_from_reset.patch"
 fails = "bench:run/test=toggle_reset,case=reset,seed=8"
 
+# Bin counter that counts engine operations, judged against the model's count of each slice
+[[fault]]
+name = "bin_count_operations"
+patch = "tests/faults/bin_count_operations.patch"
+fails = "bench:run/test=workload,case=workload"
+
 # Synchronizer cut to one flop, judged on the synthesized netlist alone
 [[fault]]
 name = "toggle_one_flop"

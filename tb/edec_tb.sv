@@ -28,7 +28,7 @@ module edec_tb;
 
   // Case sizes
   localparam int SLICES_MAX = 64;
-  localparam int CONFIG_WORDS_MAX = 3 + 4 * SLICES_MAX;
+  localparam int CONFIG_WORDS_MAX = 3 + 5 * SLICES_MAX;
   localparam int BS_WORDS_MAX = 16384;
   localparam int SE_WORDS_MAX = 65536;
   localparam int CG_WORDS_MAX = 32768;
@@ -90,6 +90,7 @@ module edec_tb;
   int           se_count [SLICES_MAX];
   int           cg_first [SLICES_MAX];
   int           cg_count [SLICES_MAX];
+  logic [31:0]  bin_count_expected [SLICES_MAX];
   int           bs_total = 0;
   int           se_total = 0;
   int           cg_total = 0;
@@ -425,19 +426,20 @@ module edec_tb;
     slice_total = int'(config_words[0]);
     if (config_words[0] == ALL || slice_total < 1 || slice_total > SLICES_MAX)
       fail($sformatf("case %s: cannot read %s.cfg.hex, or its slice count %h is out of range", case_name, prefix, config_words[0]));
-    config_total = 3 + 4 * slice_total;
+    config_total = 3 + 5 * slice_total;
     for (int i = 0; i < config_total; i++)
       if (config_words[i] === ALL || $isunknown(config_words[i]))
         fail($sformatf("case %s: configuration word %0d is missing", case_name, i));
     pic_size = config_words[1];
     for (int slice = 0; slice < slice_total; slice++) begin
-      slice_value[slice] = config_words[2 + 4 * slice];
+      slice_value[slice] = config_words[2 + 5 * slice];
       bs_first[slice] = bs_total;
       se_first[slice] = se_total;
       cg_first[slice] = cg_total;
-      se_count[slice] = int'(config_words[4 + 4 * slice]);
-      cg_count[slice] = int'(config_words[5 + 4 * slice]);
-      bs_total += int'(config_words[3 + 4 * slice]);
+      se_count[slice] = int'(config_words[4 + 5 * slice]);
+      cg_count[slice] = int'(config_words[5 + 5 * slice]);
+      bin_count_expected[slice] = config_words[6 + 5 * slice];
+      bs_total += int'(config_words[3 + 5 * slice]);
       se_total += se_count[slice];
       cg_total += cg_count[slice];
     end
@@ -563,7 +565,9 @@ module edec_tb;
 
   // Status of a finished slice
   // The status field and the CTU count of STATUS must agree with the slice's
-  // SLICE_END word, and an error status sets IRQ_STATUS bit 1.
+  // SLICE_END word, and an error status sets IRQ_STATUS bit 1. BIN_COUNT must
+  // equal the model's count. The cycle and stall counters depend on the
+  // traffic, so they are held only to each other and to the bin count.
   task automatic check_slice_end(input int slice);
     logic [63:0] slice_end;
     logic [31:0] status;
@@ -582,7 +586,9 @@ module edec_tb;
     read_register(ADDR_BIN_COUNT, bin_count);
     read_register(ADDR_CYCLE_COUNT, cycle_count);
     read_register(ADDR_STALL_COUNT, stall_count);
-    if (bin_count == 0 || cycle_count == 0 || stall_count > cycle_count || longint'(cycle_count) * edec_pkg::BYPASS_LANES < longint'(bin_count))
+    if (bin_count != bin_count_expected[slice])
+      fail($sformatf("slice %0d: BIN_COUNT reads %0d, the model decodes %0d bins", slice, bin_count, bin_count_expected[slice]));
+    if (cycle_count == 0 || stall_count > cycle_count || longint'(cycle_count) * edec_pkg::BYPASS_LANES < longint'(bin_count))
       fail($sformatf("slice %0d: counters do not fit together: BIN_COUNT %0d, CYCLE_COUNT %0d, STALL_COUNT %0d", slice, bin_count, cycle_count, stall_count));
   endtask
 

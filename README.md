@@ -140,8 +140,9 @@ pass (`build/edec/reports/own_checks.txt`):
 Known weaknesses of the bench. The `reset_timing` run passes with a reset
 synchronizer that clears its flops as soon as `rst_n` falls, the fault that R16
 of the design review fixed; only the `core_reset` runs catch it, and the
-sign-off faults check holds it there. The bench checks the bin, cycle and
-stall counters only for consistency, not against the model's exact counts. The
+sign-off faults check holds it there. BIN_COUNT is compared with the model's
+count of each slice, but the cycle and stall counters depend on the traffic,
+so the bench holds them only to each other and to the bin count. The
 bench, coverage and mutant lines of the
 table come from `signoff run signoff/edec.toml --only bench,coverage,mutants
 -j 2` at commit 18b9ea6. Its mutant draw leaves the same five survivors as the
