@@ -18,11 +18,11 @@ Three of these fixes are guarded by faults in the sign-off configuration.
 Each is planted in a copy of the design, and the named run must then fail.
 An aligner that loses a START arriving while it drops a tail fails the
 ``early_end`` run (R14). A reset synchronizer that clears its flops as soon
-as ``rst_n`` falls puts the ports into reset at the first edge, and the
-``core_reset`` run with seed 4 fails when a valid output falls before its
-word is taken (R16). The ``reset_timing`` run passes with this fault. A core
-that takes the fabric as running straight from ``ahb_hresetn`` fails the
-``toggle_reset`` run (R17).
+as ``rst_n`` falls puts the ports into reset at the first edge instead of
+the third, so ``bs_ready`` is low at the second edge after the fall although
+the FIFO has room. The ``reset_timing`` run and the ``core_reset`` run with
+seed 4 both fail on that (R16). A core that takes the fabric as running
+straight from ``ahb_hresetn`` fails the ``toggle_reset`` run (R17).
 
 Bench runs are named by their plusargs. Flow runs are named by their stage.
 
@@ -239,8 +239,10 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        logic behind them a cycle later on the third, so no port takes a
        transfer at an edge where the logic behind it is in reset. The
        outputs come straight from flops.
-     - ``+test=reset_timing +case=reset +seed=7``, and every run through a
-       testbench check that the three outputs change only at a ``clk`` edge
+     - ``+test=reset_timing +case=reset +seed=7``, and every run through
+       testbench checks that the three outputs change only at a ``clk`` edge
+       and that ``bs_ready`` stays high at the second and third edges after
+       ``rst_n`` falls
    * - R17
      - A fabric reset of one ``ahb_hclk`` edge after an odd number of STARTs
        cleared the start toggle, and the core saw the fabric running again

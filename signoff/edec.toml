@@ -89,6 +89,11 @@ patch = "tests/faults/reset_async_clear.patch"
 fails = "bench:run/test=core_reset,case=reset,seed=4"
 
 [[fault]]
+name = "reset_async_clear_at_transfer"
+patch = "tests/faults/reset_async_clear.patch"
+fails = "bench:run/test=reset_timing,case=reset,seed=7"
+
+[[fault]]
 name = "fabric_running_from_reset"
 patch = "tests/faults/fabric_running_from_reset.patch"
 fails = "bench:run/test=toggle_reset,case=reset,seed=8"

@@ -33,6 +33,9 @@ module edec_tb;
   localparam int SE_WORDS_MAX = 65536;
   localparam int CG_WORDS_MAX = 32768;
 
+  // Bitstream FIFO entries
+  localparam int FIFO_WORDS = 128;
+
   // Clocks
   localparam real AHB_PERIOD_NS = 2.5;
   localparam real AHB_PHASE_NS = 0.317;
@@ -297,6 +300,21 @@ module edec_tb;
   always @(negedge rst_n) begin
     fall_edges = 0;
     core_fall_time = $realtime;
+  end
+
+  // Ports at the edges after rst_n falls
+  // The ports go on as usual up to the third edge, so bs_ready, when high at
+  // the first edge, stays high at the second and third while the FIFO has
+  // room. A case shorter than the FIFO always leaves it room. A synchronizer
+  // that clears at once when rst_n falls would drop bs_ready after the first.
+  logic bs_ready_at_fall = 1'b0;
+
+  always @(posedge clk) begin
+    if (fall_edges == 0)
+      bs_ready_at_fall <= bs_ready;
+    if (checking && (fall_edges == 1 || fall_edges == 2) && bs_ready_at_fall && bs_total < FIFO_WORDS && !bs_ready)
+      fail($sformatf("bs_ready is low at clk edge %0d after rst_n fell, before the ports enter reset after the third edge",
+                     fall_edges + 1));
   end
 
   // Synchronous port outputs
@@ -875,7 +893,8 @@ module edec_tb;
   // from its next offer. The sinks then raise ready, so that the bitstream
   // port and at least one output port transfer at the same edge, and rst_n
   // falls 300 ps before it. The decoder stops when either output buffer is
-  // full, so the other port may have no word by then.
+  // full, so the other port may have no word by then. bs_ready must stay
+  // high at the next two edges.
   task automatic core_reset_at_transfer(input int slice, input int low_edges, input logic rise_late);
     int wait_edges;
     phase = $sformatf("decoding slice %0d", slice);
@@ -893,6 +912,8 @@ module edec_tb;
     sink_hold = 1'b0;
     @(posedge clk);
     #(period_ns - 0.3);
+    if (bs_total >= FIFO_WORDS)
+      fail($sformatf("case %s: %0d bitstream words can fill the FIFO, so bs_ready after the reset cannot be judged", case_name, bs_total));
     if (!(bs_valid && bs_ready && ((se_valid && se_ready) || (cg_valid && cg_ready))))
       fail($sformatf("slice %0d: the ports are not set for a transfer (bs_ %b%b, se_ %b%b, cg_ %b%b)",
                      slice, bs_valid, bs_ready, se_valid, se_ready, cg_valid, cg_ready));

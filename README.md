@@ -137,13 +137,13 @@ pass (`build/edec/reports/own_checks.txt`):
 | `make sim-scan-bad` (two swapped chains, a cut chain) | fails on each, as it must | the same in run 2 |
 | `make clock-reports` | skew 69.8 ps over all core registers at SS, 39.1 ps at the reconstruction outputs, 4.4 ps at the bitstream inputs | the same layout and figures |
 
-Known weaknesses of the bench. The `reset_timing` run passes with a reset
-synchronizer that clears its flops as soon as `rst_n` falls, the fault that R16
-of the design review fixed; only the `core_reset` runs catch it, and the
-sign-off faults check holds it there. BIN_COUNT is compared with the model's
-count of each slice, but the cycle and stall counters depend on the traffic,
-so the bench holds them only to each other and to the bin count. The
-bench, coverage and mutant lines of the
+Known weaknesses of the bench. BIN_COUNT is compared with the model's count
+of each slice, but the cycle and stall counters depend on the traffic, so the
+bench holds them only to each other and to the bin count. The check that
+`bs_ready` stays high up to the third edge after `rst_n` falls needs a FIFO
+that cannot fill, so it judges only cases shorter than the FIFO, which every
+reset case is. After the fall, `se_valid` and `cg_valid` are judged only by
+the hold rule, when a word waits for ready. The bench, coverage and mutant lines of the
 table come from `signoff run signoff/edec.toml --only bench,coverage,mutants
 -j 2` at commit 18b9ea6. Its mutant draw leaves the same five survivors as the
 draw of commit 5cfa659. We traced each of them and found that none can change
