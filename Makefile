@@ -179,9 +179,13 @@ $(BUILD)/reports/placed.done: $(BUILD)/reports.stamp
 	touch $@
 
 # The test command: model self-test, the sign-off tool's function checks, and the flow through global
-# placement with its reports, the early sign-off run and the floorplan check
-ci: ci-model
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow THREADS=4
+# placement with its reports, the early sign-off run and the floorplan check. All that needs no placed
+# database runs beside the chain of flow stages, and the five checks of the placed database run beside each
+# other, so CI waits for little more than synthesis and placement.
+CI_PLACED_CHECKS := ci-report-func ci-report-scan_shift ci-check-floorplan ci-check-floorplan-bad ci-early
+.PHONY: $(CI_PLACED_CHECKS)
+ci:
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-model ci-function ci-flow THREADS=4
 
 # The model must pass its self-test and fail it when one bin is corrupted
 ci-model:
@@ -193,17 +197,24 @@ ci-model:
 	  echo "ci-model: the self-test failed on a corrupted bin, as it must"; \
 	fi
 
+# The function checks end long before the flow, so they run at a lower priority than its chain of stages
 ci-function:
-	signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	nice -n 10 signoff run signoff/edec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-ci-flow: $(BUILD)/global.odb
-	for mode in func scan_shift; do \
-	  MODE=$$mode STAGE=global $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report_global_$$mode.log \
-	    | { grep -E '^(check_setup|  )|ERROR|Error' || true; } || exit 1; \
-	done
-	DB=$(BUILD)/global.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory check-floorplan-bad DB=$(BUILD)/global.odb
-	signoff run signoff/edec.toml --early $(BUILD)/global.odb --out build/signoff/ci-early
+ci-flow: $(CI_PLACED_CHECKS)
+
+ci-report-func ci-report-scan_shift: ci-report-%: $(BUILD)/global.odb
+	MODE=$* STAGE=global $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOGS)/report_global_$*.log \
+	  | { grep -E '^(check_setup|  )|ERROR|Error' || true; }
+
+ci-check-floorplan: $(BUILD)/global.odb
+	DB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-check-floorplan-bad: $(BUILD)/global.odb
+	$(MAKE) --no-print-directory check-floorplan-bad DB=$<
+
+ci-early: $(BUILD)/global.odb
+	signoff run signoff/edec.toml --early $< --out build/signoff/ci-early
 
 early: $(BUILD)/global.odb
 	signoff run signoff/edec.toml --early $< --out build/signoff/early

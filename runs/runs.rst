@@ -32,8 +32,9 @@ pass-2      same                              signoff    +15.9     0.0          
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
-place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset,
-with its bench runs before and after), ``mutant_survivors.rst`` (mutants),
+place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset, with
+its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 ``first_pass.rst`` (cts-trial, drt-trial, pass-1), ``second_pass.rst``
-(pass-2). ``signoff.csv`` holds the main figures of the whole sign-off run on
-the second pass, as ``signoff run --record`` wrote them.
+(pass-2), ``ci_time.rst`` (the time of ``make ci``, before and after its steps
+were run side by side). ``signoff.csv`` holds the main figures of the whole
+sign-off run on the second pass, as ``signoff run --record`` wrote them.

@@ -185,7 +185,7 @@ files are read where they lie.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input |
+| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (15.6 minutes on four processors, `runs/ci_time.rst`) |
 | `make signoff` | the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `ROUTE_REPAIR=1` | puts the post-route repair (`repair`) between the detailed route and fill; off by default until it has run clean |
