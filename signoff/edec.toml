@@ -89,9 +89,20 @@ patch = "tests/faults/reset_async_clear.patch"
 fails = "bench:run/test=core_reset,case=reset,seed=4"
 
 [[fault]]
+name = "reset_async_clear_at_transfer"
+patch = "tests/faults/reset_async_clear.patch"
+fails = "bench:run/test=reset_timing,case=reset,seed=7"
+
+[[fault]]
 name = "fabric_running_from_reset"
 patch = "tests/faults/fabric_running_from_reset.patch"
 fails = "bench:run/test=toggle_reset,case=reset,seed=8"
+
+# Bin counter that counts engine operations, judged against the model's count of each slice
+[[fault]]
+name = "bin_count_operations"
+patch = "tests/faults/bin_count_operations.patch"
+fails = "bench:run/test=workload,case=workload"
 
 # Synchronizer cut to one flop, judged on the synthesized netlist alone
 [[fault]]
