@@ -74,13 +74,12 @@ $(BUILD)/groute.stamp: flow/global_route.tcl $(SETTINGS) constraints/func.sdc $(
 $(BUILD)/route.stamp: flow/detail_route.tcl $(SETTINGS) $(BUILD)/groute.odb FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/repair.stamp: flow/route_repair.tcl flow/extract.tcl $(SETTINGS) constraints/func.sdc $(BUILD)/routed.odb FORCE
+$(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/extract.tcl $(SETTINGS) \
+  constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
-# ROUTE_REPAIR=1 puts the post-route repair between the detailed route and fill. It is off by default: its first
-# trial on the second pass's routed layout left the incremental router at 821,712 violations in its first
-# iteration, and the run was stopped.
-ROUTE_REPAIR ?= 0
+# The post-route repair runs between the detailed route and fill, and ROUTE_REPAIR=0 leaves it out
+ROUTE_REPAIR ?= 1
 FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),repaired,routed)
 $(BUILD)/final.stamp: flow/finish.tcl $(SETTINGS) $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,openroad -version)
@@ -139,6 +138,8 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	@mkdir -p $(LOGS)
 	FROM=routed $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 \
 	  || { tail -n 5 $(LOGS)/extract_routed.log; exit 1; }
+	$(OPENROAD) flow/route_repair_shift.tcl 2>&1 | tee $(LOGS)/route_repair_shift.log \
+	  | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
 

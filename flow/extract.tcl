@@ -4,6 +4,7 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_db $build_dir/$::env(FROM).odb
+rename_port_registers
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$::env(FROM).spef

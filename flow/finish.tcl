@@ -3,25 +3,8 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_db $build_dir/$::env(FROM).odb
-set block [ord::get_db_block]
 
-# Output registers named after their ports are renamed
-# A register named exactly like its output port bit (cg_data[13]) makes the SPEF's nodes of that port's net
-# (cg_data[13]:14) read as pins of the register, which left the 352 output nets without parasitics in sign-off and
-# stopped its power run.
-set ports {}
-foreach bterm [$block getBTerms] {
-  dict set ports [$bterm getName] 1
-}
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[dict exists $ports $name] && [regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
-    $inst rename ${base}_reg_$index
-    incr renamed
-  }
-}
-puts "finish: $renamed output registers renamed"
+puts "finish: [rename_port_registers] output registers renamed"
 
 # Every free site gets a filler of its neighbours' threshold flavour, so wells, implants and rails run unbroken
 set fillers {}

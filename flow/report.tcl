@@ -41,6 +41,13 @@ if {[info exists ::env(SPEF)]} {
 
 # Every endpoint constrained
 with_output_to_variable problems { check_setup }
+
+# Shift mode's slack as sign-off sees it: scan_en at 1 on the scan flops' SE pins alone, where no clock gate hides
+# the registers behind it, and its own paths held out, since it is a constant in that mode
+if {$mode eq "scan_shift"} {
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set_false_path -from [get_ports scan_en]
+}
 set out [open $report_dir/${stage}_$mode.rpt w]
 puts $out "check_setup: [expr {[string trim $problems] eq "" ? "clean" : "\n$problems"}]"
 foreach corner {ss ff} {

@@ -106,6 +106,9 @@ set hold_margin_ps 10
 # Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_setup_margin_ps 5
+# The post-route repair's nets that a buffer splits keep their old parasitics until the next extraction, which
+# left shift hold 3.6 ps short of the repair's figure at FF with a margin of 2 ps.
+set route_hold_margin_ps 5
 
 # Slow and fast corners in one session; the macros' typical view serves both
 proc read_corners {} {
@@ -123,4 +126,25 @@ proc repair_settings {} {
   set_dont_use [get_lib_cells [lsearch -all -inline -not $::dont_use SDF*]]
   set_dont_use [get_lib_cells {*/DFF*_SL */SDF*_SL */ICG*_SL */DHL*_SL */DLL*_SL}]
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
+}
+
+# Output registers named after their ports are renamed
+# A register named exactly like its output port bit (cg_data[13]) makes the SPEF's nodes of that port's net
+# (cg_data[13]:14) read as pins of the register, which left the 352 output nets without parasitics in sign-off and
+# stopped its power run. Extraction and the post-route repair rename them too, so that their SPEF fits.
+proc rename_port_registers {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    dict set ports [$bterm getName] 1
+  }
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[dict exists $ports $name] && [regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+      $inst rename ${base}_reg_$index
+      incr renamed
+    }
+  }
+  return $renamed
 }

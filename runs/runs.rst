@@ -29,11 +29,13 @@ pass-2      same                              tree       +10.6     --           
 pass-2      same                              groute     -1.4      --           -15.5     0         --      62,647
 pass-2      same                              droute     --        --           --        --        3       --
 pass-2      same                              signoff    +15.9     0.0          -1.9      --        3       62,647
+repair-7    pass-2 routed database            repair     +16.1     0.0          -76.5     --        0 new   63,032
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
 place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset,
 with its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 ``first_pass.rst`` (cts-trial, drt-trial, pass-1), ``second_pass.rst``
-(pass-2). ``signoff.csv`` holds the main figures of the whole sign-off run on
-the second pass, as ``signoff run --record`` wrote them.
+(pass-2), ``route_repair.rst`` (repair-7 and the trials before it).
+``signoff.csv`` holds the main figures of the whole sign-off run on the
+second pass, as ``signoff run --record`` wrote them.

@@ -1,0 +1,345 @@
+# Legalization and incremental routing of a routed edec after timing edits, shared by the post-route repair and B0
+
+# Snapshot of every cell's master and place and every net's pins, written before the edits
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot {path} {
+  set block [ord::get_db_block]
+  set out [open $path w]
+  foreach inst [$block getInsts] {
+    puts $out [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    puts $out [list net [$net getName] {*}[eco_net_pins $net]]
+  }
+  close $out
+}
+
+proc eco_read_snapshot {path} {
+  set ::eco_cells [dict create]
+  set ::eco_nets [dict create]
+  set in [open $path]
+  while {[gets $in line] >= 0} {
+    set fields [lassign $line kind name]
+    if {$kind eq "cell"} {
+      dict set ::eco_cells $name $fields
+    } else {
+      dict set ::eco_nets $name $fields
+    }
+  }
+  close $in
+}
+
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# New and resized cells are legalized with every other cell locked in place
+proc eco_legalize {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name]} continue
+    if {[lindex [dict get $::eco_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Cells added, resized or moved since the snapshot
+proc eco_changed_cells {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [eco_cell_state $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Nets whose pins changed, or that reach a changed cell
+proc eco_touched_nets {changed_cells} {
+  set touched [dict create]
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  return [dict values $touched]
+}
+
+# Wire shapes on the pin layers over a changed cell or beside it, of the clock nets or of the others, each as its net,
+# its box and the box of the cell it meets
+proc eco_shapes_over {cells layers bloat_x_um bloat_y_um clock} {
+  set block [ord::get_db_block]
+  set bloat_x [expr {round($bloat_x_um * [$block getDefUnits])}]
+  set bloat_y [expr {round($bloat_y_um * [$block getDefUnits])}]
+  set bin [expr {2 * [$block getDefUnits]}]
+  set bins [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $bloat_x}]
+    set x1 [expr {[$box xMax] + $bloat_x}]
+    set y0 [expr {[$box yMin] - $bloat_y}]
+    set y1 [expr {[$box yMax] + $bloat_y}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        dict lappend bins $i,$j [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ([$net getSigType] eq "CLOCK") != $clock} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        if {[[$shape cget -layer] getName] ni $layers} continue
+        set rect [$shape cget -shape]
+        set left [$rect xMin]
+        set right [$rect xMax]
+        set bottom [$rect yMin]
+        set top [$rect yMax]
+        set over {}
+        for {set i [expr {$left / $bin}]} {$over eq "" && $i <= $right / $bin} {incr i} {
+          for {set j [expr {$bottom / $bin}]} {$over eq "" && $j <= $top / $bin} {incr j} {
+            if {![dict exists $bins $i,$j]} continue
+            foreach box [dict get $bins $i,$j] {
+              lassign $box x0 y0 x1 y1
+              if {$right > $x0 && $left < $x1 && $top > $y0 && $bottom < $y1} {
+                set over $box
+                break
+              }
+            }
+          }
+        }
+        if {$over ne ""} { lappend found [list $net $left $bottom $right $top {*}$over] }
+      }
+    }
+  }
+  return $found
+}
+
+# Signal nets whose wires lie over a changed cell or beside it
+# The router keeps every net that still has wires, so a wire left over a new cell's pins, or a via on a
+# neighbour's pin at its edge, stays as an obstacle that the new routes can only violate. Such nets lose their
+# wires too, and are routed together with the changed nets.
+proc eco_blocking_nets {cells} {
+  set nets [dict create]
+  foreach item [eco_shapes_over $cells {M1 M2} 0.1 0 0] {
+    set net [lindex $item 0]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+# Clock wires kept clear of the changed cells
+# Clock nets keep their wires, since rerouting a clock leaf would move its arrival and stopped the router with
+# DRT-0218. A changed cell that lies under a clock wire on M1 or M2 is legalized again, with blockages over every
+# clock wire near it so that it does not land under the next one. Each blockage spans whole rows, since the
+# legalizer passes over one as thin as a wire.
+proc eco_clear_clock_wires {} {
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set row_y [lindex [$row getOrigin] 1]
+  set row_height [[$row getSite] getHeight]
+  set blockages {}
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set changed [eco_changed_cells]
+    set shapes [eco_shapes_over $changed {M1 M2} 0 0 1]
+    if {$shapes eq ""} break
+    foreach item [eco_shapes_over $changed {M1 M2} 3.0 1.0 1] {
+      lassign $item net left bottom right top
+      set y0 [expr {$row_y + ($bottom - $row_y) / $row_height * $row_height}]
+      set y1 [expr {$row_y + ($top - $row_y + $row_height - 1) / $row_height * $row_height}]
+      lappend blockages [odb::dbBlockage_create $block $left $y0 $right $y1]
+    }
+    puts "eco: [llength $shapes] clock wire shapes over changed cells, legalized again around them"
+    eco_legalize
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {$shapes ne ""} {
+    error "eco: [llength $shapes] clock wire shapes still over changed cells"
+  }
+}
+
+proc eco_destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# Pin access computed afresh
+# The database keeps the access points of the cells routed before, while new and resized cells have none, and with
+# both kinds in one database the router crashed writing its own back (dbITerm::setAccessPoint). Every cell's access
+# is cleared, and the router computes all of it again, as it does anyway.
+proc eco_clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set last -1
+  foreach inst [$block getInsts] {
+    set last [expr {max($last, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict values $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $last} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# Wires held as fixed special shapes while the router runs
+# The router checks every wire of the die in each of its first three passes, even for a few hundred new nets, which
+# took an hour a pass at 4 threads. So the nets that keep their wires are made special for the time of the route,
+# with their shapes copied as special wires and their own wires set aside, and the router then works on the new
+# routes alone and checks them against the held shapes. Their guides go too, since the router reads the guides of
+# special nets and stops at those whose pins it no longer routes (DRT-0218).
+proc eco_hold_wires {} {
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        if {[$rect isVia]} {
+          set via [$rect getTechVia]
+          if {$via eq "NULL"} { set via [$rect getVia] }
+          lassign [$rect getViaXY] x y
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$rect getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+  }
+  return $held
+}
+
+proc eco_release_wires {held} {
+  foreach item $held {
+    lassign $item net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Nets named in the router's violation report
+proc eco_report_nets {report} {
+  set nets [dict create]
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $in
+  return [dict keys $nets]
+}
+
+# Legalization against the snapshot taken before the edits
+proc eco_place {snapshot} {
+  eco_read_snapshot $snapshot
+  eco_legalize
+  eco_clear_clock_wires
+  check_placement -verbose
+}
+
+# Take the wires off every net that changed or blocks a changed cell, route globally for fresh guides, then route
+# in detail with every other wire held. Nets that the router names in a violation lose their wires for another
+# round. Returns the violation count of the last round.
+proc eco_route {drc_report prefix {rounds 3}} {
+  set block [ord::get_db_block]
+  set changed [eco_changed_cells]
+  set touched [eco_touched_nets $changed]
+  set blocking [eco_blocking_nets $changed]
+  set destroyed [eco_destroy_wires [concat $touched $blocking]]
+  puts "$prefix: [llength $changed] cells added, resized or moved, [llength $touched] nets changed,\
+    [llength $blocking] nets beside them, $destroyed wires taken off"
+  global_connect
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # A whole global route takes about a minute and gives every unrouted net a guide
+    foreach {layer adjustment} $::route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+    eco_clear_pin_access
+
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} { incr unrouted }
+    }
+    set held [eco_hold_wires]
+    puts "$prefix: round $round routes $unrouted nets against [llength $held] held"
+    detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
+    set violations [detailed_route_num_drvs]
+    eco_release_wires $held
+    puts "$prefix: round $round left $violations routing violations"
+    if {$violations == 0} break
+
+    # Signal nets at a violation, held ones among them, lose their wires for the next round
+    set nets {}
+    foreach name [eco_report_nets $drc_report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend nets $net }
+    }
+    puts "$prefix: [eco_destroy_wires $nets] nets named in violations lose their wires"
+  }
+  return $violations
+}

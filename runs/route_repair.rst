@@ -1,0 +1,157 @@
+Post-route repair: an incremental route that converges
+=====================================================
+
+The post-route repair (``make repair``) extracts the routed layout, repairs
+timing on those parasitics, and routes again only what the repair changed. All
+trials below start from the second full pass's routed database (commit
+c8d4b27, 3 router markers), and its extraction is read at both corners with
+``read_spef -corner``. Trials 1 and 2 are those of ``second_pass.rst``. Trials
+3 to 7 ran with 4 threads on a shared machine (load average 6 to 20), and the
+last of them is ``make repair THREADS=4``.
+
+Why the router did not converge
+-------------------------------
+
+The detailed router treats a database that already has wires as an
+incremental job. Nets that keep their wires are left alone in its first
+three passes, and only nets without wires are routed. Each of those passes
+still visits every tile of the die and checks every wire in it. With the
+whole routed block loaded, a pass costs about as much as a pass of the full
+route, whatever the size of the change. In trial 3, 10% of the first pass took
+6 min 12 s at 4 threads, so each of the first three passes would take about an
+hour.
+
+The violations came from the same rule. A new hold buffer is legalized into
+whitespace that the old routing crosses, and the wires kept over its pins on
+M1 and M2 cannot move in those passes, so the new routes can only violate
+them. Trial 2 left 594 violations after two passes, 460 of them M2 spacing
+and 69 M1 spacing near the new cells::
+
+    Viol/Layer          M1     M2     M3     M4     V5
+    Metal Spacing       69    460      6      3      0
+    Short                0     35      0      0      0
+
+Fixes
+-----
+
+``flow/eco_route.tcl`` holds the procedures that the repair and the B0 change
+share:
+
+* Before any edit, a snapshot of every cell's master and place and every
+  net's pins is written to a file. The edits then run in as many sessions as
+  needed (shift mode and functional mode here).
+* New and resized cells are legalized with every other cell locked, and
+  set back to placed afterwards.
+* A changed cell that lies under a clock wire on M1 or M2 is legalized again
+  with row-high blockages over the clock wires near it. Clock nets keep their
+  wires, since rerouting a clock leaf would move its arrival. Trial 5 tried
+  that and the router stopped on the clock net's guide (``DRT-0218``).
+* Nets whose pins changed or that reach a changed cell lose their wires, and so
+  do the signal nets with a wire on M1 or M2 over a changed cell or within
+  0.1 um beside it. These are routed together in the first pass.
+* A whole global route (about a minute) gives every unrouted net a fresh
+  guide.
+* Every net that keeps its wires is held while the router runs. It is made
+  special for that time, its shapes are copied into special wires, its own
+  wire is set aside and its guides are removed. The router then routes and
+  checks only the new routes, against the held shapes as fixed ones. After it,
+  the special wires are deleted and the nets get their own wires back. Holding
+  62,800 nets takes about 10 s.
+* Pin access is cleared for every cell before the router runs. With old
+  access points beside new cells that had none, the router crashed writing
+  them back in trial 4::
+
+      2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+      3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+* If violations remain, the signal nets that the router names in them lose
+  their wires, and another round runs (at most three).
+
+The shift mode's hold repair is now a session of its own
+(``flow/route_repair_shift.tcl``) with ``constraints/scan_shift.sdc``. The
+enable is held at 1 on the scan flops' SE pins, left free at the clock gates,
+and its own paths are false paths, as in ``flow/cts_shift.tcl``. It replaces
+the earlier pass in the functional session with the enable free and the
+crossing hold exceptions removed. The functional session follows it and routes.
+The output registers that carry a port's name are now renamed before
+extraction too. Before that, the routed extraction gave 352 output nets no
+parasitics in the repair session (``STA-1652 ... pin cg_data[201]:8 not
+found``).
+
+Trials
+------
+
+=====  ==========================================  ======================  =============================  ==========
+trial  change                                      cells, nets rerouted    violations by pass (minutes)   result
+=====  ==========================================  ======================  =============================  ==========
+1      extraction in the same session               9 cells, 21 nets        821,712 at 30% of pass 0        stopped
+2      own extraction session, 8 threads            372 cells, 466 nets     805 (34), 594 (29)              stopped
+3      shift session, neighbours rerouted           355 cells, 290 wires    380 at 30% of pass 0 (15)       stopped
+4      wires held                                   same database           442 (4.0), 38 (5.3), 33, 2,     crashed
+                                                                            then 1 to pass 15 (13 in all)
+5      pin access cleared, rounds                   same                    as trial 4, then ``DRT-0218``   stopped
+                                                                            on the clock net in round 2
+6      clock wires kept clear by legalization       355 cells, 311 wires    465 (5.0), 47 (5.7), 44, 2,     clean
+                                                                            2, 0 (12.9 in all)
+7      hold margin 5 ps in place of 2 ps            388 cells, 350 wires    596 (5.9), 51 (7.4), 29, 1,     clean
+                                                                            1, 0 (14.9 in all)
+=====  ==========================================  ======================  =============================  ==========
+
+Trial 6 came out clean, but shift-mode hold after a fresh extraction was
+-1.6 ps at FF on ``cfg_pic_width[6]`` (from ``u_regs.start_data[34]``). A net
+that a hold buffer splits keeps its old parasitics, the whole old wire, in the
+repair session, which times its driver slower than the new route does. The
+hold margin of the post-route repair is now 5 ps (``route_hold_margin_ps``).
+
+Trial 7 is ``make repair THREADS=4``. It took 24 min 51 s in all: 0.5 min to
+extract, 1.8 min for the shift session, and 22.6 min for the functional
+session, of which 4.9 min were pin access and 14.9 min detailed routing. The
+router's peak was 13.5 GB (25 GB in trial 2). Its lines::
+
+    route_repair_shift: before repair
+    worst slack min -111.27
+    [INFO RSZ-0032] Inserted 382 hold buffers.
+    route_repair_shift: after repair
+    worst slack min 5.09
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 4 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    eco: 62 clock wire shapes over changed cells, legalized again around them
+    eco: 1 clock wire shapes over changed cells, legalized again around them
+    route_repair: 388 cells added, resized or moved, 500 nets changed, 347 nets beside them, 350 wires taken off
+    route_repair: round 1 routes 842 nets against 62756 held
+    route_repair: round 1 left 0 routing violations
+
+Timing of the repaired layout, from a fresh extraction of it
+(``flow/extract.tcl``, then ``flow/report.tcl`` with ``STAGE=repaired``),
+against the second pass's whole sign-off run on its final layout:
+
+==================  ==========================  =================
+figure              second pass, sign-off run   trial 7, repaired
+==================  ==========================  =================
+``func`` setup, SS  +15.9 ps                    +16.1 ps
+``func`` hold, SS   --                          +7.0 ps
+``func`` hold, FF   -1.9 ps (2 scan inputs)     +5.1 ps
+shift hold, SS      -111 ps (41 paths)          +7.0 ps
+shift hold, FF      --                          +2.8 ps
+router violations   3                           3 (held from A0)
+cells               62,647                      63,032
+==================  ==========================  =================
+
+The flow's shift-mode report now times the same way as the repair: its
+endpoint check runs with the enable free, as before, and its slack with the
+enable held on the SE pins and its own paths held out. With the enable free,
+the repaired layout read -43.1 ps at SS, all of it on paths from the
+``scan_en`` port, which sign-off does not time.
+
+What was not checked
+--------------------
+
+The router checks new routes against the held wires but not the held wires
+among themselves. These are A0's routes, and their 3 markers at the stacked
+context banks stay as they were. No sign-off DRC or LVS has read a repaired
+layout yet. Neither has a whole sign-off run, so the figures above are the
+flow's own. The 460 slew violations on the two tie nets of the macros'
+unused write data remain in this database. Placement gives each constant pin
+its own tie from commit 2f5617b on, and the repair does not touch them.
