@@ -78,8 +78,10 @@ $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/ec
   constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
-# The post-route repair runs between the detailed route and fill, and ROUTE_REPAIR=0 leaves it out
-ROUTE_REPAIR ?= 1
+# ROUTE_REPAIR=1 puts the post-route repair between the detailed route and fill. It is off by default: on the
+# third pass's routed layout its router reported no violation, but sign-off's routing check found 131 (corner
+# spacing and end-of-line rules) between its new routes and the wires it held as special wiring.
+ROUTE_REPAIR ?= 0
 FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),repaired,routed)
 $(BUILD)/final.stamp: flow/finish.tcl $(SETTINGS) $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,openroad -version)

@@ -155,3 +155,14 @@ layout yet. Neither has a whole sign-off run, so the figures above are the
 flow's own. The 460 slew violations on the two tie nets of the macros'
 unused write data remain in this database. Placement gives each constant pin
 its own tie from commit 2f5617b on, and the repair does not touch them.
+
+Judged by sign-off's routing check
+----------------------------------
+
+Trial 7 above was judged by the router's own count. The same stage, run on
+the third pass's routed layout (``third_pass.rst``, trial repair-p3), also
+ended at 0 in the router's count, but sign-off's routing check found 131
+violations on the result (corner spacing on M2, M3 and M4, end-of-line rules
+on M2 and M4) between new routes and wires that were held as special wiring
+while the router ran. Sign-off's routing check was not run on trial 7's
+layout. ``ROUTE_REPAIR`` is 0 again in ``make`` until a trial passes it.

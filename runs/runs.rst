@@ -30,6 +30,12 @@ pass-2      same                              groute     -1.4      --           
 pass-2      same                              droute     --        --           --        --        3       --
 pass-2      same                              signoff    +15.9     0.0          -1.9      --        3       62,647
 repair-7    pass-2 routed database            repair     +16.1     0.0          -76.5     --        0 new   63,032
+pass-3      commit ac237a1, clean             placement  +0.1      0.0          --        --        --      --
+pass-3      same                              tree       +5.7      --           -80.8     --        --      --
+pass-3      same                              groute     -16.7     --           --        0         --      --
+pass-3      same                              droute     --        --           --        --        0       --
+pass-3      same                              signoff    +1.3      0.0          -3.4      --        0       60,610
+repair-p3   pass-3 routed database, 465b917   signoff    --        --           met       --        131     --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
@@ -37,6 +43,6 @@ place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset, with
 its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 ``first_pass.rst`` (cts-trial, drt-trial, pass-1), ``second_pass.rst``
 (pass-2), ``route_repair.rst`` (repair-7 and the trials before it),
-``ci_time.rst`` (the time of ``make ci``, before and after its steps were run
-side by side). ``signoff.csv`` holds the main figures of the whole sign-off
+``third_pass.rst`` (pass-3, repair-p3), ``ci_time.rst`` (the time of ``make
+ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run on the second pass, as ``signoff run --record`` wrote them.

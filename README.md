@@ -8,97 +8,144 @@ with a binary arithmetic decoder, and sends syntax elements (64-bit words) and
 configures it over a 32-bit AHB-Lite slave. The syntax is the project's own,
 modelled on the coding tools of AVS3. The block is implemented flat in ASAP7
 at 850 MHz, with 18 SRAM macros, as one hard macro that the SoC places twice.
+Revision A0 is the layout that `make` builds; revision B0 is a hold and
+transition ECO on A0's routed database (`eco/`, `make b0`).
 
-![final layout](doc/layout_final.png)
+<img src="doc/layout_final.png" width="480" alt="final layout">
 
-Final layout of the second full pass (`scripts/layout_picture.py` on its final
+Final layout of the third full pass (`scripts/layout_picture.py` on its final
 DEF, fill left out): standard cells in grey, the bitstream FIFO in orange, the
 neighbour row in blue, the context banks in red and the level store in green.
 `doc/layout_placed.png` shows the same pass after placement.
 
 ## Status
 
-The RTL is frozen (below) and passes its bench. The second full pass took
-the block from synthesis to a routed, filled and streamed layout, and whole
-sign-off runs ran on it in both modes at every corner. The block is not signed
-off: the last whole run (run 2 below) passed 25 checks and left routing,
-slack, clock slew and data-net slew open. Its verdict was SIGNOFF FAIL only
-because `runs/signoff.csv` lacked the power figure, which has since been
-recorded. Each open item stands in
-`signoff/pending` with its figure and cause, and the fixes that the run called
-for are committed but have not yet run in a full pass. The block is flat, so
-flat timing across a hierarchy does not apply.
+Neither revision is signed off yet.
 
-Figures come from `make signoff ROUTE_REPAIR=0` on a clean checkout, cloned
-at commit d62263e and brought forward before each stage that later commits
-change, last to c8d4b27 before fill. No commit in between touches a stage that
-had already run, so the databases equal those of a clean run of c8d4b27.
-`runs/second_pass.rst` tells the pass and its runs.
+A0. The third full pass is one `make signoff THREADS=8` from a clean
+checkout of commit ac237a1, from synthesis to the whole sign-off run with
+nothing brought forward (run 3 below, `runs/third_pass.rst`). It took 3 h 55
+min: 212 minutes of flow stages, 170 of them in the detailed router on 10
+threads, and 23 minutes of sign-off. Routing, clock slew and data-net
+transition are closed: the router left no violation, and the checks that
+failed in the second pass pass now. Skew at the port registers passes
+sign-off's bar but misses the specification's 30 ps at SS and TT (Targets). What is open is hold by a few
+picoseconds at TT and FF, since that pass ran without repair on the extracted
+parasitics: `func` -3.4 ps at FF on 7 scan inputs, `scan_shift` -3.1 ps at TT
+on 13 endpoints and -7.4 ps at FF on 69. The record check also fails, because
+`runs/signoff.csv` holds the second pass's figures, and the third pass moved
+hold slack and wire length by more than 2%.
 
-| target | specification | measured (second pass) | state |
-|---|---|---|---|
-| clock, `core_clk` | 1.176 ns (850 MHz), setup at SS | +15.9 ps in the whole sign-off run, on extracted parasitics | met |
-| clock, `fabric_clk` | 2.5 ns | met | met |
-| hold | 5 ps uncertainty, every corner | `func` -1.9 ps at FF on 2 scan inputs; `scan_shift` -111 ps at SS on 41 paths from `u_regs.start_data` into the core | open |
-| throughput (`bin_rate`) | ideal / measured at least 1.0 | 40,447 / 40,446 on the workload | met |
-| bench | every run passes on the RTL | 12 of 12 runs, and every run on the synthesized and routed netlists | met |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches, in CI | met |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | met, the five survivors change no port (below) |
-| cells | about 50,000 placed | 54,701 placed, 62,647 routed, taps included; 53,747 synthesized | recorded |
-| utilization | 53% | 53.0% by the outline, 58.4% routed (cells, taps and macros) | met at the outline |
-| outline | 1.5:1 | core 183.168 x 122.580 um, die 187.488 x 126.900 um | frozen |
-| SLVT share | at most 25% | 0.49% (307 of 62,647 cells) | met |
-| scan | 16 chains, one on `ahb_hclk` | 15 chains of 523 or 524 flops on `clk`, one of 258 on `ahb_hclk`, shifted through on the final netlist | met |
-| skew at port registers | 30 ps | passes | met |
-| clock slew | 60 ps at TT | 77.5 ps on 10 of 8,118 clock pins | open |
-| data-net transition | 150 ps | 482 pins over at SS, 459 of them macro write data and mask pins on the two tie nets | open |
-| power | workload activity, 1.5 mW per macro | 94.1 mW at TT | measured |
-| static IR drop | 2% per rail | 1.66% on VDD, 1.53% on VSS, fed from the M9 pins | met |
-| DRC, LVS, antennas | no class beyond a stock block's | DRC and LVS pass, the kit has no antenna rules; the router left 3 M4 spacing markers | open for the 3 markers |
+The post-route repair (`make repair`, commit e57a3ec after ac237a1) was
+tried on a copy of the third pass's routed database, by hand. It closed hold
+in `func`, but sign-off still found `scan_shift` hold -7.6 ps at FF on 26
+input paths into the fabric registers (most likely because the repair's
+session loads both corners and takes the input budgets' reference register
+from them together, where sign-off takes it one corner at a time; not yet
+shown), and 131
+routing-rule violations (corner spacing and end-of-line) between its new
+routes and the wires it held while routing, which the router's own count of 0
+did not show. The repair therefore stays off in `make` (`ROUTE_REPAIR=0`).
+Next: a shift-mode repair with one corner loaded at a time, an incremental
+route that sign-off's routing check passes, then a clean `make signoff` of one
+commit with the repair as a stage.
 
-### Whole sign-off runs on the second pass
+B0. Its sign-off configuration (`signoff/edec_b0.toml`, with its own limits
+file generated from the locked one and checked against it), the project's
+checks of its frozen macros and grid and of its hold-buffer share, and the
+hand-off views target are committed. The ECO script itself (`eco/`, `make b0`)
+rests on the same incremental route as the post-route repair and is not yet
+committed, so B0 has no database and no run. Timed with B0's figures (10 ps
+of hold uncertainty, 110 ps transition) on the second pass's A0 layout, `func`
+hold was -6.9 ps at FF on 20 endpoints and 1,325 pins were over 110 ps at SS,
+which gives the ECO its size.
 
-Run 1 is the whole run that `make signoff SIGNOFF_FLAGS=--record` made at
-e743770, which wrote `runs/signoff.csv`. Run 2 is the whole run of `make
-signoff` at c8d4b27, after the final stage renamed the output registers.
+Each open item stands in `signoff/pending` with its figure and cause. The
+block is flat, so flat timing across a hierarchy does not apply.
 
-| check | run 1 | run 2 |
+## Targets
+
+A0 figures are from whole sign-off run 3 (the third pass, commit ac237a1)
+unless the row says otherwise; B0 has no run yet.
+
+| target | specification | A0 (run 3) | state | B0 |
+|---|---|---|---|---|
+| clock, `core_clk` | 1.176 ns (850 MHz), setup at SS | +1.3 ps, at the `se_ready` input into its clock gate | met | not run |
+| clock, `fabric_clk` | 2.5 ns | met | met | not run |
+| hold | 5 ps uncertainty (B0: 10 ps), SS, TT and FF | `func` -3.4 ps at FF on 7 endpoints; `scan_shift` -3.1 ps at TT on 13, -7.4 ps at FF on 69 | open | not run |
+| throughput (`bin_rate`) | ideal / measured at least 1.0 | 40,447 / 40,446 on the workload | met | not run |
+| bench | every run passes on the RTL | 16 of 16 runs, and every run on the synthesized and routed netlists | met | not run |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | met | -- |
+| mutants | 85%, and 70% in control | 27 of 30, 18 of 20 | met | -- |
+| faults | each planted fault caught | 4 of 4 | met | -- |
+| cells | about 50,000 placed | 60,610 routed with taps; 53,747 synthesized | recorded | not run |
+| utilization | 53% | 53.0% by the outline, 58.3% routed (cells, taps and macros) | met at the outline | frozen |
+| outline | 1.5:1, die at most 23,800 um2 | core 183.168 x 122.580 um, die 187.488 x 126.900 um (23,792 um2) | met | frozen |
+| SLVT share | at most 25% | 1.06% (645 of 60,610 cells) | met | not run |
+| scan | 16 chains, one on `ahb_hclk` | 15 chains of 523 or 524 flops on `clk`, one of 258 on `ahb_hclk`, shifted through on the final netlist | met | not run |
+| skew at port registers | 30 ps from the mean | 46.9 ps at SS, 35.1 ps at TT, 29.4 ps at FF (`cg_data_reg_82` and `cg_data_reg_95` early); the sign-off bar of 58.8 ps passes | open at SS and TT | frozen |
+| clock slew | 60 ps at TT | 48.8 ps | met | frozen |
+| data-net transition | 150 ps (B0: 110 ps) | 146.8 ps at SS, no pin over | met | not run |
+| hold buffers | A0 and B0 together under 10% of the standard-cell area | 2.89% (3,292 buffers) on the final database, against 5.79% (6,616) in the second pass | met | not run |
+| power | workload activity, 1.5 mW per macro | 94.3 mW at TT | measured | not run |
+| static IR drop | 2% per rail | 1.30% on VDD, 1.18% on VSS, fed from the M9 pins | met | not run |
+| DRC, LVS, antennas | no class beyond a stock block's | DRC and LVS pass, no router violation; the kit has no antenna rules | met | not run |
+
+The specification asks 30 ps of skew at the port registers. Sign-off's own
+bar for `core_clk` is 58.8 ps, which run 3 passes, but the 30 ps target is met
+at FF only. The earliest port registers are output registers of the
+reconstruction port; in the second pass the figure was 34.4 ps at SS, also
+over 30 ps, which the README of that pass did not say. It stays open here.
+
+### Whole sign-off runs
+
+| check | run 2 (second pass, c8d4b27) | run 3 (third pass, ac237a1) |
 |---|---|---|
 | lock, design, bench, coverage, mutants | pass | pass |
-| gatesim (every bench run on the synthesized and routed netlists) | every item passed but a stale pending row | pass |
-| size, equiv, rtl, structure, crossings | every item passed but a stale pending row | pass |
-| placement, macros, grid, corners | pass | pass |
-| drc, lvs | every item passed but a stale pending row | pass |
-| antenna | nothing to judge (the kit has no antenna rules) but a stale pending row | N/A, same reason |
-| sdc, constrained, exceptions | every item passed but a stale pending row | pass |
-| parasitics | 352 output nets partial | pass |
-| power | did not run | 94.1 mW at TT on the workload |
-| ir | did not run | 1.66% on VDD, 1.53% on VSS (limit 2%) |
-| routing | 3 M4 spacing markers | same |
-| slack | `func` setup +15.9 ps; hold -1.9 ps at FF on 2 endpoints in `func`, -111 ps at SS on 41 in `scan_shift` | same |
-| clocks | skew passes; clock slew 77.5 ps at TT on 10 pins | same |
-| electrical | port buffers pass; 482 data pins over 150 ps at SS | same |
-| goals | every item passed but a stale pending row | pass |
-| faults | pass, 4 of 4 caught | pass |
-| record | wrote `runs/signoff.csv`, failed on a stale pending row | power_mw missing from the file |
-| verdict | SIGNOFF FAIL (14 stale pending rows, power and IR not run) | SIGNOFF FAIL (record only) |
+| gatesim, size, equiv, rtl, structure, crossings | pass | pass |
+| placement, macros, grid, corners, parasitics | pass | pass |
+| drc, lvs | pass | pass |
+| antenna | N/A (the kit has no antenna rules) | N/A |
+| sdc, constrained, exceptions, goals, faults | pass | pass (goals now hold the outline's die area) |
+| power | 94.1 mW at TT | 94.3 mW at TT |
+| ir | 1.66% on VDD, 1.53% on VSS | 1.30% on VDD, 1.18% on VSS |
+| routing | 3 M4 spacing markers | every item passes |
+| slack | `func` setup +15.9 ps; hold -1.9 ps at FF on 2; `scan_shift` hold -111 ps at SS on 41 | `func` setup +1.3 ps; hold -3.4 ps at FF on 7; `scan_shift` hold -3.1 ps at TT on 13, -7.4 ps at FF on 69 |
+| clocks | clock slew 77.5 ps at TT on 10 pins | every item passes |
+| electrical | 482 data pins over 150 ps at SS | every item passes |
+| record | power figure missing from `runs/signoff.csv` | hold slack and wire length moved by more than 2% |
+| verdict | SIGNOFF FAIL | SIGNOFF FAIL |
 
-In run 1, 14 checks failed only because the first pass's pending rows had
-nothing left to hold. Power and IR drop did not run there: each output
-register carried its port bit's name, so the SPEF nodes of the 352 output nets
-read as pins of those registers. The final stage now renames them.
+In run 3, routing, clocks and electrical failed only because their pending
+rows from the second pass had nothing left to hold; those rows are gone.
 
-### What the run calls for
+### Own checks
 
-These fixes are committed after c8d4b27 and wait for the next full pass:
+The project's scripts cover what the sign-off command does not measure. Each
+has a `-bad` target that must see it fail on an input in `tests/cases/`.
+`make signoff` runs them all on the final database and netlist
+(`build/edec/reports/own_checks.txt`). In run 3 all six that ac237a1 runs
+passed; the hold-buffer check came later and was run by hand on the pass's
+tree and final databases.
 
-| open item | cause | fix |
-|---|---|---|
-| data-net slew | one low and one high tie cell feed the macros' unused write data and mask pins (about 510 pins) | a tie cell for each pin at placement (`repair_tie_fanout`); 21 other pins lie 0 to 24 ps over, with no repair after extraction |
-| clock slew | leaf nets behind the context store's clock gates span up to 98 um | leaf nets wider than 40 um split between the buffer and a copy of it; 56.4 ps at TT with placement estimates |
-| shift-mode hold | with `scan_en` held at 1, OpenSTA clocks no register behind a clock gate, so the shift repair never saw `start_data` | the repair sessions leave `scan_en` free at the clock gates and hold its own paths out |
-| routing | the stacked context banks leave the lowest pin of each bank too close to the bank below | not yet changed: the banks need a wider gap in the floorplan |
-| `func` hold, 2 paths | no repair after extraction | the post-route repair stage (`runs/second_pass.rst`), which stays out of `make` until a trial has routed clean |
+| check | run 3 |
+|---|---|
+| `make check-layout` (utilization, aspect, SLVT share, pin sides, macro orientation, routing layers, chains) | pass: core 183.17 x 122.58 um, utilization 58.3%, SLVT 1.06%, 18 macros at R0 and MY, 222 west, 324 east and 34 south pins |
+| `make check-layout-bad` (a third of the cells on SLVT, a macro at R90, `se_valid` on the west edge, a net drawn along M1) | fails on each of the four, as it must |
+| `make sim-xprop` (Icarus, four-state) and `sim-xprop-bad` (no `rst_n`, no `ahb_hresetn`) | pass; fails on each, as it must |
+| `make sim-scan` (every chain shifted) and `sim-scan-bad` (two swapped chains, a cut chain) | pass, 16 chains with none wrong; fails on each, as it must |
+| `make check-hold-buffers` (count and area share by endpoint class, limit 10%) and `-bad` (every hold buffer at BUFx12f) | 3,292 buffers, 2.89%, on the final database, and 2,744 (2.43%) on the tree's (`runs/third_pass.rst`); the bad input fails at over 16% |
+| `make clock-reports` | skew of all core registers and macros 192.6 ps at SS (macros clocked early by design), 83.6 ps at the reconstruction outputs (the sign-off check, from the mean, passes) |
+| `make check-b0`, `check-b0-limits` (B0's frozen macros and grid, and its limits file against the locked one) | the bad inputs fail, as they must; the checks wait for B0 |
+
+### Hand-off views
+
+`make views` writes the views of each revision under `build/views/` (GDS,
+LEF abstract, Liberty at SS, TT and FF each from a session of its own, the
+netlist with and without physical cells, SPEF, a stand-alone SDC for each
+mode, and the sign-off timing reports). `doc/views.rst` lists them and how
+they are made; `doc/integration.rst` gives the SoC team pins, clocks, port
+budgets, resets, scan and supplies. Both still quote the second pass.
 
 ### RTL freeze
 
@@ -119,23 +166,6 @@ that placement starts from, with every flop counted at its scan twin's area
 The placed cells, with taps, port buffers and repair buffers, take 7,620.1 um2,
 which is 54.7% of this core. The outline is set in `flow/settings.tcl`
 (`outline_frozen`).
-
-### Own checks
-
-The project's scripts cover what the sign-off command does not measure. Each
-has a `-bad` make target that must see it fail on an input in `tests/cases/`.
-`make signoff` runs them all on the final database and netlist of the second
-pass (`build/edec/reports/own_checks.txt`):
-
-| check | run 1 | now |
-|---|---|---|
-| `make check-layout` (utilization, aspect, SLVT share, pin sides, macro orientation, routing layers, chains) | fail: its routing rule counted the V1 from each M1 pin as M1 routing | pass in run 2, with the rule mended (commit fa9e92d): core 183.17 x 122.58 um (1.494:1), utilization 58.4%, SLVT 0.49%, 18 macros at R0 and MY, 222 west, 324 east and 34 south pins, 8,115 of 8,115 scan flops in 16 chains |
-| `make check-layout-bad` (a third of the cells on SLVT, a macro at R90, `se_valid` on the west edge, and since fa9e92d a net drawn along M1) | fails on the first three, as it must | fails on each of the four in run 2, as it must |
-| `make sim-xprop` (Icarus, four-state) | pass, no control output unknown after reset | pass in run 2 |
-| `make sim-xprop-bad` (no `rst_n`, no `ahb_hresetn`) | fails on each, as it must | the same in run 2 |
-| `make sim-scan` (every chain shifted) | pass: 16 chains, none wrong | pass in run 2, with the output registers renamed |
-| `make sim-scan-bad` (two swapped chains, a cut chain) | fails on each, as it must | the same in run 2 |
-| `make clock-reports` | skew 69.8 ps over all core registers at SS, 39.1 ps at the reconstruction outputs, 4.4 ps at the bitstream inputs | the same layout and figures |
 
 Known weaknesses of the bench. BIN_COUNT is compared with the model's count
 of each slice, but the cycle and stall counters depend on the traffic, so the
@@ -188,7 +218,7 @@ files are read where they lie.
 | `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (15.6 minutes on four processors, `runs/ci_time.rst`) |
 | `make signoff` | the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
-| `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`) out, so that fill starts from the detailed route |
+| `ROUTE_REPAIR=1` | puts the post-route repair (`repair`) between the detailed route and fill; off by default until its route passes sign-off's routing check |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
