@@ -212,6 +212,30 @@ count only.
 The repair closed hold in ``func``, but in ``scan_shift`` the sign-off run
 still finds input paths from the AHB write data into the fabric registers
 short by up to 7.6 ps, where the repair's own session saw +5.0 ps. In shift
+mode every input counts from the register whose clock arrival is nearest the
+mean of all registers, which the SDC finds through a procedure of the sign-off
+tool. On the repaired layout at FF, sign-off took ``u_ctx.resident[995]/CLK``
+at 174.0 ps. A session of the flow with FF alone and the flow's SPEF read
+before the SDC took ``u_seq.queue[74]/CLK`` at 187.0 ps and gave the path
++5.4 ps (+9.6 ps with the SPEF read after the SDC, as the repair and report
+sessions do). The 13 ps between the two references is the miss. Why the two
+sessions choose differently is not yet known. The fabric registers, delayed to
+the core tree's mean at SS, run 19 ps after it at FF, so input paths into them
+are where the reference matters most.
+
+The router's own count ended at 0, but sign-off's routing check found 131
+violations on the repaired layout, between the new routes and wires that the
+repair held as special wiring while the router ran (for instance ``_03857_``
+and ``net9805`` at 28.794, 28.251 um on M2). The router checks its new routes
+against held shapes as fixed ones, and these rules did not come out in that
+check. The repair therefore does not yet route clean, and ``ROUTE_REPAIR``
+is 0 again in ``make`` until a trial passes sign-off's routing check. The
+second pass's repair trial (``route_repair.rst``) was judged by the router's
+count only.
+
+The repair closed hold in ``func``, but in ``scan_shift`` the sign-off run
+still finds input paths from the AHB write data into the fabric registers
+short by up to 7.6 ps, where the repair's own session saw +5.0 ps. In shift
 mode every input counts from the mean clock arrival of all registers, which
 the SDC finds by a procedure of the sign-off tool. The likeliest cause, not yet
 shown by a run: the repair's session loads SS and FF together, and sign-off one

@@ -39,14 +39,13 @@ hold slack and wire length by more than 2%.
 The post-route repair (`make repair`, commit e57a3ec after ac237a1) was
 tried on a copy of the third pass's routed database, by hand. It closed hold
 in `func`, but sign-off still found `scan_shift` hold -7.6 ps at FF on 26
-input paths into the fabric registers (most likely because the repair's
-session loads both corners and takes the input budgets' reference register
-from them together, where sign-off takes it one corner at a time; not yet
-shown), and 131
+input paths into the fabric registers (their budgets count from a register
+whose arrival is nearest the mean, and a flow session at FF chose one 13 ps
+later than sign-off's), and 131
 routing-rule violations (corner spacing and end-of-line) between its new
 routes and the wires it held while routing, which the router's own count of 0
 did not show. The repair therefore stays off in `make` (`ROUTE_REPAIR=0`).
-Next: a shift-mode repair with one corner loaded at a time, an incremental
+Next: a shift-mode repair that takes sign-off's reference register, an incremental
 route that sign-off's routing check passes, then a clean `make signoff` of one
 commit with the repair as a stage.
 
