@@ -197,6 +197,12 @@ sign-off, ``scan_shift`` hold      -3.3 ps at TT on 14 endpoints, -7.6 ps at FF
 sign-off, routing rules            131 violations: corner spacing 41 on M2, 78
                                    on M3 and 1 on M4; end-of-line keep-out 3 on
                                    M2 and 6 on M4; end-of-line spacing 2 on M4
+sign-off, DRC deck                 M2.S.6 (corner-to-corner) 7, M3.S.6 23 and
+                                   M4.S.2 2, in the 50 of 247 windows that the
+                                   deck ran on
+verdict                            SIGNOFF FAIL: 24 passed; failed: drc,
+                                   clocks, electrical (their stale pending
+                                   rows), record; open: routing, slack
 =================================  ============================================
 
 The router's own count ended at 0, but sign-off's routing check found 131
