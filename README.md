@@ -175,7 +175,7 @@ reset case is. After the fall, `se_valid` and `cg_valid` are judged only by
 the hold rule, when a word waits for ready. The bench, coverage and mutant lines of the
 table come from `signoff run signoff/edec.toml --only bench,coverage,mutants
 -j 2` at commit 18b9ea6. Its mutant draw leaves the same five survivors as the
-draw of commit 5cfa659. We traced each of them and found that none can change
+draw of commit 5cfa659. Each of them was traced, and none can change
 a port, so no test can catch them, and they stay listed. The reasoning and the
 simulations behind it are in `runs/mutant_survivors.rst`.
 
