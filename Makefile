@@ -74,14 +74,15 @@ $(BUILD)/groute.stamp: flow/global_route.tcl $(SETTINGS) constraints/func.sdc $(
 $(BUILD)/route.stamp: flow/detail_route.tcl $(SETTINGS) $(BUILD)/groute.odb FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/extract.tcl $(SETTINGS) \
-  constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
+$(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/extract.tcl \
+  $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
-# ROUTE_REPAIR=1 puts the post-route repair between the detailed route and fill. It is off by default: on the
-# third pass's routed layout its router reported no violation, but sign-off's routing check found 131 (corner
-# spacing and end-of-line rules) between its new routes and the wires it held as special wiring.
-ROUTE_REPAIR ?= 0
+# The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. Its incremental
+# route ends with the router's checker over the die, since on the third pass's routed layout the router reported
+# no violation where sign-off's routing check found 131 (corner spacing and end-of-line rules) between new routes
+# and the wires held during the route.
+ROUTE_REPAIR ?= 1
 FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),repaired,routed)
 $(BUILD)/final.stamp: flow/finish.tcl $(SETTINGS) $(BUILD)/$(FINISH_FROM).odb FORCE
 	$(call stamp,openroad -version)
@@ -167,10 +168,19 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	@mkdir -p $(LOGS)
 	FROM=routed $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_routed.log 2>&1 \
 	  || { tail -n 5 $(LOGS)/extract_routed.log; exit 1; }
-	$(OPENROAD) flow/route_repair_shift.tcl 2>&1 | tee $(LOGS)/route_repair_shift.log \
-	  | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
+	CORNER=FF FROM=routed TO=repair_shift_ff $(OPENROAD) flow/route_repair_shift.tcl 2>&1 \
+	  | tee $(LOGS)/route_repair_shift_ff.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
+	CORNER=TT FROM=repair_shift_ff TO=repair_shift_tt $(OPENROAD) flow/route_repair_shift.tcl 2>&1 \
+	  | tee $(LOGS)/route_repair_shift_tt.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
+	for round in 2 3 4; do \
+	  [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] && break; \
+	  FROM=repaired PREFIX=route_repair ROUND=$$round $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	    | tee $(LOGS)/route_repair_round$$round.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; } || exit 1; \
+	done
+	@left=$$(cat $(BUILD)/reports/route_repair_left.txt); [ "$$left" = 0 ] \
+	  || { echo "route_repair: $$left routing violations and markers left after four rounds"; exit 1; }
 	$(call stage_end)
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp

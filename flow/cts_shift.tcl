@@ -7,24 +7,17 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts_func.odb
-read_corners
+read_corners 1
 set ::clock_tree_built 1
+
+estimate_before_sdc constraints/scan_shift.sdc
 read_sdc constraints/scan_shift.sdc
 set_propagated_clock [all_clocks]
-
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which would leave the gated
-# registers (the slice configuration among them) out of the repair. So the shift enable is held at 1 on the scan
-# flops' own SE pins, where it selects the scan inputs as in sign-off's shift mode, and left free at the clock
-# gates. Being a constant in that mode, its own paths are held out.
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-set_false_path -from [get_ports scan_en]
-source $platform/setRC.tcl
-# Clock wires as the tree stage estimates them (cts.tcl): the platform's figure is for M2
-set_wire_rc -clock -layer M5
+foreach key [array names ::clock_arrival::chosen] {
+  puts "cts_shift: port budgets count from [lindex [split $key ,] 1]"
+}
 repair_settings
 
-estimate_parasitics -placement
 puts "cts_shift: before repair"
 report_worst_slack -min
 repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 20

@@ -292,6 +292,40 @@ proc eco_report_nets {report} {
   return [dict keys $nets]
 }
 
+# Signal nets at a spacing marker between two nets, one of them routed again by this ECO
+# The router checks its new routes against the held wires, yet a check of the whole die after the third pass's
+# repair found 131 corner-spacing and end-of-line markers between new routes and held wires, which the router had
+# not reported. So once the held wires are back, the router's own checker runs over the die, and the nets at a
+# marker that names a new route are routed again. Its markers that name one net only, or only nets that kept their
+# wires, come from the edges of its tiles (87 such markers between two nets stood on the third pass's routed
+# layout, which sign-off's routing check passed) and are left alone.
+proc eco_check_nets {report rerouted} {
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $report -marker_name eco_check
+  set category [$block findMarkerCategory eco_check]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  set nets [dict create]
+  set markers 0
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $line] { set name }]]
+    if {[llength $names] < 2} continue
+    set new 0
+    foreach name $names {
+      if {[dict exists $rerouted $name]} { set new 1 }
+    }
+    if {!$new} continue
+    incr markers
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set nets $name $net }
+    }
+  }
+  close $in
+  return [list $markers [dict values $nets]]
+}
+
 # Legalization against the snapshot taken before the edits
 proc eco_place {snapshot} {
   eco_read_snapshot $snapshot
@@ -300,11 +334,9 @@ proc eco_place {snapshot} {
   check_placement -verbose
 }
 
-# Take the wires off every net that changed or blocks a changed cell, route globally for fresh guides, then route
-# in detail with every other wire held. Nets that the router names in a violation lose their wires for another
-# round. Returns the violation count of the last round.
-proc eco_route {drc_report prefix {rounds 3}} {
-  set block [ord::get_db_block]
+# Take the wires off every net that changed or blocks a changed cell, then route them (eco_route_round). Returns
+# the count of violations and markers left for a further round.
+proc eco_route {drc_report prefix} {
   set changed [eco_changed_cells]
   set touched [eco_touched_nets $changed]
   set blocking [eco_blocking_nets $changed]
@@ -312,34 +344,63 @@ proc eco_route {drc_report prefix {rounds 3}} {
   puts "$prefix: [llength $changed] cells added, resized or moved, [llength $touched] nets changed,\
     [llength $blocking] nets beside them, $destroyed wires taken off"
   global_connect
+  close [open $::report_dir/${prefix}_rerouted.txt w]
+  return [eco_route_round $drc_report $prefix 1]
+}
 
-  for {set round 1} {$round <= $rounds} {incr round} {
-    # A whole global route takes about a minute and gives every unrouted net a guide
-    foreach {layer adjustment} $::route_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
+# One round of the incremental route: a whole global route for fresh guides, then the detailed route of every net
+# without wires, with every other wire held. Nets that the router names in a violation, or that the checker finds
+# at a marker with a new route, lose their wires, and the count of violations and markers is returned; a further
+# round then routes them in a session of its own (eco_reroute.tcl), since a second detailed_route in one session
+# stopped with DRT-0053 once wires had been held and released. The names of the nets routed again by every round
+# are kept in REPORT_DIR/PREFIX_rerouted.txt.
+proc eco_route_round {drc_report prefix round} {
+  set block [ord::get_db_block]
+  set list $::report_dir/${prefix}_rerouted.txt
+  set rerouted [dict create]
+  set in [open $list]
+  while {[gets $in name] >= 0} { dict set rerouted $name 1 }
+  close $in
+
+  set unrouted 0
+  set out [open $list a]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+      incr unrouted
+      dict set rerouted [$net getName] 1
+      puts $out [$net getName]
     }
-    global_route -congestion_iterations 100
-    eco_clear_pin_access
+  }
+  close $out
 
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} { incr unrouted }
-    }
-    set held [eco_hold_wires]
-    puts "$prefix: round $round routes $unrouted nets against [llength $held] held"
-    detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
-    set violations [detailed_route_num_drvs]
-    eco_release_wires $held
-    puts "$prefix: round $round left $violations routing violations"
-    if {$violations == 0} break
+  # A whole global route takes about a minute and gives every unrouted net a guide
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100
+  eco_clear_pin_access
+  set held [eco_hold_wires]
+  puts "$prefix: round $round routes $unrouted nets against [llength $held] held"
+  detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
+  set violations [detailed_route_num_drvs]
+  eco_release_wires $held
+  puts "$prefix: round $round left $violations routing violations"
 
-    # Signal nets at a violation, held ones among them, lose their wires for the next round
+  # Signal nets at a violation, held ones among them, lose their wires for the next round
+  if {$violations > 0} {
     set nets {}
     foreach name [eco_report_nets $drc_report] {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend nets $net }
     }
     puts "$prefix: [eco_destroy_wires $nets] nets named in violations lose their wires"
+    return $violations
   }
-  return $violations
+
+  lassign [eco_check_nets [file rootname $drc_report]_check.rpt $rerouted] markers nets
+  puts "$prefix: round $round, the checker found $markers markers at new routes"
+  if {$markers > 0} {
+    puts "$prefix: [eco_destroy_wires $nets] nets at those markers lose their wires"
+  }
+  return $markers
 }

@@ -5,9 +5,9 @@ set_thread_count $threads
 read_db $build_dir/cts.odb
 read_corners
 set ::clock_tree_built 1
+estimate_before_sdc constraints/func.sdc
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 repair_settings
 
 # Capacity held back on every routing layer for the detailed router's access to pins

@@ -5,7 +5,8 @@ set_thread_count $threads
 set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $build_dir/$stage.odb
-read_corners
+# In the shift mode the clock gates pass their clock, as in sign-off (gate_timed_lib)
+read_corners [expr {$mode eq "scan_shift"}]
 
 # A constraint that matches nothing stops the run
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
@@ -16,38 +17,29 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return \$found
   "
 }
+# Parasitics come before the constraints once the tree is built, since the constraints then pick the register that
+# the port budgets count from as the clocks are timed when they are read (estimate_before_sdc)
 if {$stage ni {placed global}} {
   set ::clock_tree_built 1
-}
-read_sdc constraints/$mode.sdc
-if {$stage ni {placed global}} {
+  if {[info exists ::env(SPEF)]} {
+    source $platform/setRC.tcl
+    read_spef -corner ss $::env(SPEF)
+    read_spef -corner ff $::env(SPEF)
+  } else {
+    estimate_before_sdc constraints/$mode.sdc
+  }
+  read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-}
-
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so the flow times shift with
-# scan_en free; sign-off holds it at 1 and times the gated registers itself.
-if {$mode eq "scan_shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-source $platform/setRC.tcl
-# Clock nets route on M4 to M7, so their estimate takes M5 in place of the platform's M2 figure
-set_wire_rc -clock -layer M5
-if {[info exists ::env(SPEF)]} {
-  read_spef -corner ss $::env(SPEF)
-  read_spef -corner ff $::env(SPEF)
 } else {
+  read_sdc constraints/$mode.sdc
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
 # Every endpoint constrained
 with_output_to_variable problems { check_setup }
 
-# Shift mode's slack as sign-off sees it: scan_en at 1 on the scan flops' SE pins alone, where no clock gate hides
-# the registers behind it, and its own paths held out, since it is a constant in that mode
-if {$mode eq "scan_shift"} {
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  set_false_path -from [get_ports scan_en]
-}
 set out [open $report_dir/${stage}_$mode.rpt w]
 puts $out "check_setup: [expr {[string trim $problems] eq "" ? "clean" : "\n$problems"}]"
 foreach corner {ss ff} {

@@ -1,20 +1,21 @@
 # Timing repair of the routed edec on its extracted parasitics in the functional mode, then the incremental route
-# The shift mode's hold repair has run before in a session of its own (route_repair_shift.tcl).
+# The shift mode's hold repair has run before in sessions of its own, one a corner (route_repair_shift.tcl).
 source flow/settings.tcl
 source flow/eco_route.tcl
 set_thread_count $threads
 
-read_db $build_dir/repair_shift.odb
+read_db $build_dir/repair_shift_tt.odb
 read_corners
+source $platform/setRC.tcl
+# The extracted parasitics come before the constraints, which pick the register that the port budgets count from
+# as the clocks are timed when they are read. Nets that the shift sessions split are missing from the SPEF; the
+# hold margin allows for them.
+read_spef -corner ss $build_dir/routed.spef
+read_spef -corner ff $build_dir/routed.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 repair_settings
-
-# Nets that the shift session split have no parasitics of their own and are timed without wires
-read_spef -corner ss $build_dir/routed.spef
-read_spef -corner ff $build_dir/routed.spef
 puts "route_repair: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -27,8 +28,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 eco_place $build_dir/repair_snapshot.txt
-set violations [eco_route $report_dir/repair_drc.rpt route_repair]
-if {$violations > 0} {
-  error "route_repair: $violations routing violations left"
-}
+# Violations and markers left are routed again by eco_reroute.tcl, in sessions of their own
+set left [eco_route $report_dir/route_repair_drc_round1.rpt route_repair]
 write_db $build_dir/repaired.odb
+set out [open $report_dir/route_repair_left.txt w]
+puts $out $left
+close $out

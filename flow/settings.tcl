@@ -12,8 +12,9 @@ set lib_dir $platform/lib/NLDM
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set site asap7sc7p5t
 
-# Liberty of one corner (SS, TT or FF) in the given threshold flavours (L, R, SL)
-proc cell_libs {corner flavours} {
+# Liberty of one corner (SS, TT or FF) in the given threshold flavours (L, R, SL); with gates_timed, the sequential
+# cells come from gate_timed_lib
+proc cell_libs {corner flavours {gates_timed 0}} {
   global lib_dir
   set libs {}
   foreach vt $flavours {
@@ -21,9 +22,34 @@ proc cell_libs {corner flavours} {
       lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
     }
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    set seq $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    lappend libs [expr {$gates_timed ? [gate_timed_lib $seq] : $seq}]
   }
   return $libs
+}
+
+# A sequential Liberty whose clock gates pass their clock in the shift mode
+# The clock gates' CLK-to-GCLK falling timing arc is conditional on (ENA) + (!ENA * SE). With the test enable held
+# at 1 by the shift mode's case analysis, OpenSTA then passes no edge through a gate, so that the gated registers
+# drop out of the mean clock arrival that the port budgets count from and out of hold repair, while sign-off times
+# them. Shift-mode sessions read a copy whose timing arcs lack that condition (the power and pulse-width groups
+# keep theirs), written under build/lib at run time from the platform's file: a generated file, never committed.
+proc gate_timed_lib {lib} {
+  set out build/lib/[file tail $lib]
+  if {[file exists $out] && [file mtime $out] >= [file mtime $lib]} { return $out }
+  file mkdir build/lib
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count == 0} { error "gate_timed_lib: no conditional clock gate arc in $lib" }
+  set temp $out.[pid]
+  set file [open $temp w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $temp $out
+  puts "gate_timed_lib: $count conditions taken off in $out"
+  return $out
 }
 
 proc cell_lefs {flavours} {
@@ -120,14 +146,32 @@ set route_threads 10
 set route_hold_margin_ps 5
 
 # Slow and fast corners in one session; the macros' typical view serves both
-proc read_corners {} {
+# With gates_timed, the clock gates pass their clock in the shift mode (gate_timed_lib)
+proc read_corners {{gates_timed 0}} {
   define_corners ss ff
-  foreach lib [concat [cell_libs SS $::place_flavours] $::macro_libs] {
+  foreach lib [concat [cell_libs SS $::place_flavours $gates_timed] $::macro_libs] {
     read_liberty -corner ss $lib
   }
-  foreach lib [concat [cell_libs FF $::place_flavours] $::macro_libs] {
+  foreach lib [concat [cell_libs FF $::place_flavours $gates_timed] $::macro_libs] {
     read_liberty -corner ff $lib
   }
+}
+
+# Parasitics ahead of the constraints
+# The constraints pick the register that the port budgets count from (at_mean_arrival) when they are read, from the
+# clock arrivals as timed at that moment; with no parasitics yet, the pick differed from sign-off's. So the placement
+# estimate comes first. It tells clock nets by their clocks, which are therefore created from the constraints' own
+# create_clock lines ahead of them, and again by them. Clock wires take M5's figure (cts.tcl).
+proc estimate_before_sdc {sdc} {
+  set in [open $sdc]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*create_clock\s} $line]} { uplevel #0 $line }
+  }
+  close $in
+  set_propagated_clock [all_clocks]
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
 }
 
 # Repair keeps flops and clock gates LVT and signals on M2 to M7

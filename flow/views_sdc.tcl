@@ -5,9 +5,11 @@ source flow/settings.tcl
 set_thread_count $threads
 
 read_db $::env(DB)
+# In the shift mode the clock gates pass their clock, as in sign-off (gate_timed_lib)
+set gates_timed [string match *scan_shift* [file tail $::env(SDC)]]
 define_corners SS TT FF
 foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {L R SL}] $macro_libs] {
+  foreach lib [concat [cell_libs $corner {L R SL} $gates_timed] $macro_libs] {
     read_liberty -corner $corner $lib
   }
 }
