@@ -1,5 +1,13 @@
 # Legalization and incremental routing of a routed edec after timing edits, shared by the post-route repair and B0
 
+# The router's checker runs over the die in this many strips after an incremental route (eco_check_nets)
+set eco_check_strips 4
+# Further rounds of an incremental route, at most (eco_reroute.tcl)
+set eco_max_rounds 8
+# Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
+# spacing of M2 and M3 is 20 nm
+set eco_keepout_um 0.02
+
 # Snapshot of every cell's master and place and every net's pins, written before the edits
 proc eco_net_pins {net} {
   set pins {}
@@ -39,6 +47,34 @@ proc eco_read_snapshot {path} {
 
 proc eco_cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Hold repair to the margin
+# repair_timing -hold ends after any pass in which it backed a buffer out (a slew that rose by a fifth), with
+# endpoints still short, so it is called again for as long as that raises the worst hold slack. An endpoint still
+# short after that gets hold buffers of its own in front of its pin, up to four.
+proc eco_repair_hold {margin_ps prefix} {
+  set worst [sta::worst_slack -min]
+  for {set call 1} {$call <= 10 && $worst < $margin_ps} {incr call} {
+    repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 5
+    set now [sta::worst_slack -min]
+    if {$now <= $worst} break
+    set worst $now
+  }
+
+  set added 0
+  foreach end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    for {set buffer 0} {$buffer < 4} {incr buffer} {
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      if {$slack >= $margin_ps} break
+      puts "$prefix: hold buffer in front of [get_full_name $pin] at [format %.2f $slack] ps"
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_${prefix}_$added \
+        -net_name hold_${prefix}_net_$added
+      incr added
+    }
+  }
+  return [sta::worst_slack -min]
 }
 
 # New and resized cells are legalized with every other cell locked in place
@@ -238,13 +274,13 @@ proc eco_clear_pin_access {} {
 # with their shapes copied as special wires and their own wires set aside, and the router then works on the new
 # routes alone and checks them against the held shapes. Their guides go too, since the router reads the guides of
 # special nets and stops at those whose pins it no longer routes (DRT-0218).
-proc eco_hold_wires {} {
+proc eco_hold_wires {{free {}}} {
   set path [odb::dbWirePath]
   set shape [odb::dbWirePathShape]
   set iterator [odb::dbWirePathItr]
   set held {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set swire [odb::dbSWire_create $net ROUTED]
@@ -292,38 +328,81 @@ proc eco_report_nets {report} {
   return [dict keys $nets]
 }
 
-# Signal nets at a spacing marker between two nets, one of them routed again by this ECO
-# The router checks its new routes against the held wires, yet a check of the whole die after the third pass's
-# repair found 131 corner-spacing and end-of-line markers between new routes and held wires, which the router had
-# not reported. So once the held wires are back, the router's own checker runs over the die, and the nets at a
-# marker that names a new route are routed again. Its markers that name one net only, or only nets that kept their
-# wires, come from the edges of its tiles (87 such markers between two nets stood on the third pass's routed
-# layout, which sign-off's routing check passed) and are left alone.
+# Nets routed again by this ECO at a spacing marker between two nets, with a keep-out where the marker lies
+# After the third pass's repair trial, sign-off's routing check found 131 corner-spacing and end-of-line markers
+# between new routes and held wires that the router had not reported: the router does not see the corners and line
+# ends of a held wire. The router's checker finds them, but only in a session that reads the database afresh (run
+# in the session that routed, it found 2 where sign-off then found 166). So each further round (eco_round.tcl)
+# begins with it. Routed again as they were, with the held nets beside them routed again too, 235 nets came back
+# with 131 new markers of the same kinds, so a marker's new nets alone lose their wires, and a routing obstruction
+# on the marker's layer over the marker and the keep-out around it (eco_keepout_um) keeps their next route away from
+# that corner or line end; eco_clear_keepouts takes the obstructions off once no marker is left. The checker's
+# markers that name one net only, or only nets that kept their wires, come from the edges of its tiles (87 such
+# markers between two nets stood on the third pass's routed layout, which sign-off's routing check passed) and are
+# left alone. The die is checked in vertical strips, one after another: on the whole die at once the checker took
+# 27 GB.
 proc eco_check_nets {report rerouted} {
   set block [ord::get_db_block]
-  drt::check_drc -output_file $report -marker_name eco_check
-  set category [$block findMarkerCategory eco_check]
-  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  set tech [ord::get_db_tech]
+  set units [$block getDefUnits]
+  set die [$block getDieArea]
+  set strips $::eco_check_strips
+  set width [expr {([$die dx] + $strips - 1) / $strips}]
+  set all [open $report w]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set x0 [expr {[$die xMin] + $strip * $width}]
+    set x1 [expr {min($x0 + $width, [$die xMax])}]
+    drt::check_drc -box [list $x0 [$die yMin] $x1 [$die yMax]] -output_file $report.strip -marker_name eco_check
+    set category [$block findMarkerCategory eco_check]
+    if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+    set in [open $report.strip]
+    puts -nonewline $all [read $in]
+    close $in
+  }
+  close $all
+  file delete $report.strip
+
+  set keepout [expr {round($::eco_keepout_um * $units)}]
   set nets [dict create]
   set markers 0
+  set names {}
   set in [open $report]
   while {[gets $in line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $line] { set name }]]
-    if {[llength $names] < 2} continue
-    set new 0
-    foreach name $names {
-      if {[dict exists $rerouted $name]} { set new 1 }
+    if {[regexp {^\s*srcs:} $line]} {
+      set names [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $line] { set name }]]
+      continue
     }
-    if {!$new} continue
-    incr markers
-    foreach name $names {
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      continue
+    }
+    set found $names
+    set names {}
+    if {[llength $found] < 2} continue
+    set new {}
+    foreach name $found {
+      if {![dict exists $rerouted $name]} continue
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set nets $name $net }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend new $net }
     }
+    if {![llength $new]} continue
+    incr markers
+    foreach net $new { dict set nets [$net getName] $net }
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round($x0 * $units) - $keepout}] [expr {round($y0 * $units) - $keepout}] \
+      [expr {round($x1 * $units) + $keepout}] [expr {round($y1 * $units) + $keepout}]
   }
   close $in
   return [list $markers [dict values $nets]]
+}
+
+# The routing obstructions of eco_check_nets; the layout has none of its own
+proc eco_clear_keepouts {} {
+  set count 0
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+    incr count
+  }
+  return $count
 }
 
 # Legalization against the snapshot taken before the edits
@@ -335,7 +414,7 @@ proc eco_place {snapshot} {
 }
 
 # Take the wires off every net that changed or blocks a changed cell, then route them (eco_route_round). Returns
-# the count of violations and markers left for a further round.
+# the count of the router's violations left.
 proc eco_route {drc_report prefix} {
   set changed [eco_changed_cells]
   set touched [eco_touched_nets $changed]
@@ -349,12 +428,11 @@ proc eco_route {drc_report prefix} {
 }
 
 # One round of the incremental route: a whole global route for fresh guides, then the detailed route of every net
-# without wires, with every other wire held. Nets that the router names in a violation, or that the checker finds
-# at a marker with a new route, lose their wires, and the count of violations and markers is returned; a further
-# round then routes them in a session of its own (eco_reroute.tcl), since a second detailed_route in one session
-# stopped with DRT-0053 once wires had been held and released. The names of the nets routed again by every round
-# are kept in REPORT_DIR/PREFIX_rerouted.txt.
-proc eco_route_round {drc_report prefix round} {
+# without wires, with every other wire held, or with the given nets left free as ordinary routes. Nets that the
+# router names in a violation lose their wires, and their count is returned. A further round is a new session
+# (eco_round.tcl), since a second detailed_route in one session stopped with DRT-0053 once wires had been held and
+# released. The names of every net that the rounds route, or leave free, are kept in REPORT_DIR/PREFIX_rerouted.txt.
+proc eco_route_round {drc_report prefix round {free {}}} {
   set block [ord::get_db_block]
   set list $::report_dir/${prefix}_rerouted.txt
   set rerouted [dict create]
@@ -379,8 +457,16 @@ proc eco_route_round {drc_report prefix round} {
   }
   global_route -congestion_iterations 100
   eco_clear_pin_access
-  set held [eco_hold_wires]
-  puts "$prefix: round $round routes $unrouted nets against [llength $held] held"
+  set out [open $list a]
+  foreach name [dict keys $free] {
+    if {![dict exists $rerouted $name]} {
+      dict set rerouted $name 1
+      puts $out $name
+    }
+  }
+  close $out
+  set held [eco_hold_wires $free]
+  puts "$prefix: round $round routes $unrouted nets among [dict size $free] routed nets, against [llength $held] held"
   detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
   set violations [detailed_route_num_drvs]
   eco_release_wires $held
@@ -394,13 +480,6 @@ proc eco_route_round {drc_report prefix round} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend nets $net }
     }
     puts "$prefix: [eco_destroy_wires $nets] nets named in violations lose their wires"
-    return $violations
   }
-
-  lassign [eco_check_nets [file rootname $drc_report]_check.rpt $rerouted] markers nets
-  puts "$prefix: round $round, the checker found $markers markers at new routes"
-  if {$markers > 0} {
-    puts "$prefix: [eco_destroy_wires $nets] nets at those markers lose their wires"
-  }
-  return $markers
+  return $violations
 }

@@ -4,6 +4,8 @@ set_thread_count $threads
 
 set mode $::env(MODE)
 set stage $::env(STAGE)
+set sdc constraints/$mode.sdc
+if {[info exists ::env(SDC_DIR)]} { set sdc $::env(SDC_DIR)/$mode.sdc }
 read_db $build_dir/$stage.odb
 # In the shift mode the clock gates pass their clock, as in sign-off (gate_timed_lib)
 read_corners [expr {$mode eq "scan_shift"}]
@@ -26,12 +28,12 @@ if {$stage ni {placed global}} {
     read_spef -corner ss $::env(SPEF)
     read_spef -corner ff $::env(SPEF)
   } else {
-    estimate_before_sdc constraints/$mode.sdc
+    estimate_before_sdc $sdc
   }
-  read_sdc constraints/$mode.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 } else {
-  read_sdc constraints/$mode.sdc
+  read_sdc $sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

@@ -4,6 +4,7 @@ set design edec
 set threads 4
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set build_dir build/edec
+if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 set report_dir $build_dir/reports
 
 # Platform views

@@ -166,3 +166,45 @@ violations on the result (corner spacing on M2, M3 and M4, end-of-line rules
 on M2 and M4) between new routes and wires that were held as special wiring
 while the router ran. Sign-off's routing check was not run on trial 7's
 layout. ``ROUTE_REPAIR`` is 0 again in ``make`` until a trial passes it.
+
+The router's blind spot, measured
+---------------------------------
+
+Trial repair-p3b (the repair stage of commit 0dadbd2, run by hand on a copy of
+the third pass's routed database with 5 threads) repeated the repair with the
+shift-mode repair at FF and TT in sessions of their own. Sign-off's timing
+checks (``--only routing,drc,timing``) passed every setup and hold item on its
+result: ``func`` setup +1.4 ps at SS, hold +2.8 ps at FF in both modes. The router's own
+checker (``drt::check_drc``), run in the session that had just routed, found 2
+markers at new routes; sign-off's routing check then found 166 on the result
+(corner spacing on M2, M3 and M4, end-of-line rules on M2, M4 and M5), and its
+DRC deck found 29 corner and spacing errors (M2.S.6, M3.S.6, M4.S.2). Run in a
+new session on the same database, the checker found all 166. So the router
+does not see the corners and line ends of wires held as special wiring, and in
+the session that routed, the checker shares the router's view.
+
+What was tried next, each on a copy of that repaired database:
+
+==========================================  ==============================================  ====================================
+round 2 routes                              how                                             result
+==========================================  ==============================================  ====================================
+235 nets (both nets of each marker)         every other wire held                           138 markers at new routes; 131 new
+235 nets, with 14,067 nets near their       those nets left ordinary routes                 first pass 10% in 4.5 min on 5
+guides left free                                                                            threads; stopped
+the 106 new nets of the markers             a routing obstruction on each marker,           router at 56 violations after 7
+                                            keep-out 20 nm                                  passes; stopped
+the 106 new nets of the markers             the 1,221 nets within 0.3 um of a marker left   router at 232 violations after 5
+                                            ordinary routes                                 passes; stopped
+all 61,356 nets, none held                  the router's own incremental mode               first pass under 10% in 6 min on 4
+                                                                                            threads; stopped
+==========================================  ==============================================  ====================================
+
+A held round thus leaves markers at about half of the nets it routes when
+they are long, and the router's incremental mode without held wires costs
+about an hour a pass. None of these converged within the time a stage of
+``make`` can take. The rounds with the checker in a new session and an
+obstruction at each marker are in ``flow/eco_round.tcl`` and
+``flow/eco_reroute.tcl``, run only with ``ECO_CHECK=1``; the other variants
+were trial scripts and are not kept. Without ``ECO_CHECK``, the repair's route
+ends when the router reports no violation, so sign-off's routing check still
+finds the markers that it cannot see.

@@ -1,0 +1,51 @@
+# B0 transition, setup and hold repair of edec in the functional B0 constraints, then the incremental route
+# Environment: ROUND, A0 (A0's build folder), FROM (the checkpoint that the round's shift sessions wrote). The
+# shift mode's hold repair of the same round has run before, one corner a session (b0_shift.tcl). Violations and
+# markers that the route leaves are routed again by flow/eco_reroute.tcl, in sessions of their own; their count goes
+# to REPORT_DIR/b0_roundROUND_left.txt.
+source flow/settings.tcl
+source flow/eco_route.tcl
+source eco/b0_settings.tcl
+set_thread_count $threads
+
+set round $::env(ROUND)
+read_db $build_dir/$::env(FROM).odb
+read_corners
+source $platform/setRC.tcl
+# The extracted parasitics come before the constraints, which pick the register that the port budgets count from
+# as the clocks are timed when they are read. Nets that the shift sessions split are missing from the SPEF; the
+# hold margin allows for them.
+read_spef -corner ss [b0_parasitics $round]
+read_spef -corner ff [b0_parasitics $round]
+set ::clock_tree_built 1
+read_sdc eco/constraints/func.sdc
+set_propagated_clock [all_clocks]
+repair_settings
+puts "b0: [b0_hold_clock_tree 1] clock tree cells held"
+
+proc b0_figures {when} {
+  puts "b0: $when"
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "b0: [sta::max_slew_violation_count] pins over the transition limit"
+}
+b0_figures "round $round, before repair"
+
+# Buffers are never removed, since a removed cell counts as moved
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_buffer_removal
+eco_repair_hold $b0_hold_margin_ps b0_round$round
+b0_figures "round $round, after repair"
+
+# Legalization, and the figures of the change against A0
+eco_place $build_dir/round_snapshot.txt
+eco_read_snapshot $build_dir/snapshot.txt
+b0_change_figures b0
+eco_read_snapshot $build_dir/round_snapshot.txt
+
+set left [eco_route $report_dir/b0_round${round}_drc_round1.rpt b0_round$round]
+b0_hold_clock_tree 0
+write_db $build_dir/round$round.odb
+set out [open $report_dir/b0_round${round}_left.txt w]
+puts $out $left
+close $out
