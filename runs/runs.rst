@@ -36,6 +36,13 @@ pass-3      same                              groute     -16.7     --           
 pass-3      same                              droute     --        --           --        --        0       --
 pass-3      same                              signoff    +1.3      0.0          -3.4      --        0       60,610
 repair-p3   pass-3 routed database, 465b917   signoff    --        --           met       --        131     --
+repair-p3b  pass-3 routed database, 0dadbd2   signoff    +1.4      0.0          +2.8      --        166     --
+pass-4      commit 0dadbd2, clean             placement  +2.6      0.0          --        --        --      --
+pass-4      same                              groute     -14.2     --           --        0         --      --
+pass-4      same                              droute     --        --           --        --        0       --
+pass-4      same                              repair     +10.7     --           -13.7     --        0       --
+pass-4      same                              signoff    +10.7     0.0          +2.4      --        213     60,739
+b0-trial    repair-p3b final database         B0 repair  +1.6      --           -2.2      --        --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
@@ -43,6 +50,7 @@ place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset, with
 its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 ``first_pass.rst`` (cts-trial, drt-trial, pass-1), ``second_pass.rst``
 (pass-2), ``route_repair.rst`` (repair-7 and the trials before it),
-``third_pass.rst`` (pass-3, repair-p3), ``ci_time.rst`` (the time of ``make
+``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),
+``fourth_pass.rst`` (pass-4), ``b0_eco.rst`` (b0-trial), ``ci_time.rst`` (the time of ``make
 ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run on the second pass, as ``signoff run --record`` wrote them.

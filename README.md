@@ -13,119 +13,131 @@ transition ECO on A0's routed database (`eco/`, `make b0`).
 
 <img src="doc/layout_final.png" width="480" alt="final layout">
 
-Final layout of the third full pass (`scripts/layout_picture.py` on its final
-DEF, fill left out): standard cells in grey, the bitstream FIFO in orange, the
+Final layout of the fourth full pass (`make picture`, `scripts/layout_picture.py`
+on its final DEF, fill left out): standard cells in grey, the bitstream FIFO in orange, the
 neighbour row in blue, the context banks in red and the level store in green.
-`doc/layout_placed.png` shows the same pass after placement.
+`doc/layout_placed.png` shows the pass after placement (the same as the third
+pass's, whose placement inputs did not change).
 
 ## Status
 
 Neither revision is signed off yet.
 
-A0. The third full pass is one `make signoff THREADS=8` from a clean
-checkout of commit ac237a1, from synthesis to the whole sign-off run with
-nothing brought forward (run 3 below, `runs/third_pass.rst`). It took 3 h 55
-min: 212 minutes of flow stages, 170 of them in the detailed router on 10
-threads, and 23 minutes of sign-off. Routing, clock slew and data-net
-transition are closed: the router left no violation, and the checks that
-failed in the second pass pass now. Skew at the port registers passes
-sign-off's bar but misses the specification's 30 ps at SS and TT (Targets). What is open is hold by a few
-picoseconds at TT and FF, since that pass ran without repair on the extracted
-parasitics: `func` -3.4 ps at FF on 7 scan inputs, `scan_shift` -3.1 ps at TT
-on 13 endpoints and -7.4 ps at FF on 69. The record check also fails, because
-`runs/signoff.csv` holds the second pass's figures, and the third pass moved
-hold slack and wire length by more than 2%.
+A0. The fourth full pass is one `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 0dadbd2, with nothing brought forward (run 4
+below, `runs/fourth_pass.rst`). It is the first pass with the post-route
+repair as a stage. It took 4 h 47.5 min: 257 minutes of flow stages (184 of
+them in the detailed router on 10 threads, 24 in the repair), 8 of the
+project's checks and 21 of sign-off. Timing is closed: every setup and hold
+item of sign-off run 4 passes, with `func` setup +10.7 ps at SS and hold
++0.9 ps at FF in `scan_shift` and +2.4 ps in `func`. Run 4's verdict is
+SIGNOFF FAIL only through the repair's routing: sign-off's routing check found
+213 corner-spacing and end-of-line markers between the repair's new routes and
+the wires it held, and the DRC deck 54 corner-to-corner errors at them. Its
+slack and record checks failed only on the third pass's pending rows, which
+had nothing left to hold and are now removed.
 
-The post-route repair (`make repair`, commit e57a3ec after ac237a1) was
-tried on a copy of the third pass's routed database, by hand. It closed hold
-in `func`, but sign-off still found `scan_shift` hold -7.6 ps at FF on 26
-input paths into the fabric registers (their budgets count from a register
-whose arrival is nearest the mean, and a flow session at FF chose one 13 ps
-later than sign-off's), and 131
-routing-rule violations (corner spacing and end-of-line) between its new
-routes and the wires it held while routing, which the router's own count of 0
-did not show. The repair therefore stays off in `make` (`ROUTE_REPAIR=0`).
-Next: a shift-mode repair that takes sign-off's reference register, an incremental
-route that sign-off's routing check passes, then a clean `make signoff` of one
-commit with the repair as a stage.
+Shift-mode hold is closed by the repair. The third pass missed it because the
+flow's sessions chose a different register than sign-off for the port budgets
+to count from: they left the registers behind clock gates out of the mean
+clock arrival (OpenSTA passes no edge through a gate whose test enable is held
+at 1), read the constraints before the parasitics, and loaded two corners.
+Shift-mode sessions now read a sequential Liberty whose gates' timing arc has
+no enable condition, as sign-off's does, the parasitics come first, and the
+post-route shift repair runs one corner a session. On a copy of the third
+pass's routed layout (trial repair-p3b, `runs/route_repair.rst`), sign-off
+then passed every setup and hold item.
 
-B0. Its sign-off configuration (`signoff/edec_b0.toml`, with its own limits
-file generated from the locked one and checked against it), the project's
-checks of its frozen macros and grid and of its hold-buffer share, and the
-hand-off views target are committed. The ECO script itself (`eco/`, `make b0`)
-rests on the same incremental route as the post-route repair and is not yet
-committed, so B0 has no database and no run. Timed with B0's figures (10 ps
-of hold uncertainty, 110 ps transition) on the second pass's A0 layout, `func`
-hold was -6.9 ps at FF on 20 endpoints and 1,325 pins were over 110 ps at SS,
-which gives the ECO its size.
+What stays open in A0 is the post-route repair's incremental route. It holds
+every wire it does not route as special wiring, and the router does not see
+the corners and line ends of held wires: its own count ends at 0 while
+sign-off's routing check finds corner-spacing and end-of-line markers between
+new and held wires (166 on trial repair-p3b). The router's checker finds them
+when run in a new session, and `ECO_CHECK=1` adds rounds that check and route
+again, but none of the four variants tried converged in the time a stage can
+take (`runs/route_repair.rst`). Without the repair, shift hold misses by 13.7
+ps at FF on the fourth pass's routed layout, so the repair stays on.
+
+B0. The ECO scripts are committed (`eco/`, `make b0`): shift-mode hold repair
+at FF, TT and SS, one corner a session; transition, setup and hold repair in
+the functional mode; the incremental route; two rounds, then fill. Its first
+trial, on the repair trial's A0 layout, brought the pins over 110 ps from 534
+to 25 and shift hold at FF from -2.16 to +5.01 ps, with 403 cells added, 8
+resized and 2 of 65,062 moved, and hold buffers of A0 and B0 at 3.22% of the
+standard-cell area (`runs/b0_eco.rst`). It stopped in its route, which has the
+same fault as A0's repair, so B0 has no database and no sign-off run.
 
 Each open item stands in `signoff/pending` with its figure and cause. The
 block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-A0 figures are from whole sign-off run 3 (the third pass, commit ac237a1)
-unless the row says otherwise; B0 has no run yet.
+A0 figures are from whole sign-off run 4 (the fourth pass, commit 0dadbd2)
+unless the row says otherwise; B0 figures are from its first trial
+(`runs/b0_eco.rst`), which has no sign-off run.
 
-| target | specification | A0 (run 3) | state | B0 |
+| target | specification | A0 (run 4) | state | B0 (trial) |
 |---|---|---|---|---|
-| clock, `core_clk` | 1.176 ns (850 MHz), setup at SS | +1.3 ps, at the `se_ready` input into its clock gate | met | not run |
+| clock, `core_clk` | 1.176 ns (850 MHz), setup at SS | +10.7 ps (`u_seq.next1[199]` to `u_ctx.model_q[27]`) | met | +1.6 ps, flow estimate |
 | clock, `fabric_clk` | 2.5 ns | met | met | not run |
-| hold | 5 ps uncertainty (B0: 10 ps), SS, TT and FF | `func` -3.4 ps at FF on 7 endpoints; `scan_shift` -3.1 ps at TT on 13, -7.4 ps at FF on 69 | open | not run |
-| throughput (`bin_rate`) | ideal / measured at least 1.0 | 40,447 / 40,446 on the workload | met | not run |
+| hold | 5 ps uncertainty (B0: 10 ps), SS, TT and FF | +2.4 ps at FF in `func`, +0.9 ps at FF in `scan_shift`; every corner passes | met | `scan_shift` +5.0 ps at FF, flow estimate |
+| routing and DRC | no router violation; DRC as a stock block | 213 routing markers and 54 DRC errors between the post-route repair's new routes and held wires | open | not routed |
+| throughput (`bin_rate`) | ideal / measured at least 1.0 | 40,447 / 40,446 on the workload | met | unchanged logic |
 | bench | every run passes on the RTL | 16 of 16 runs, and every run on the synthesized and routed netlists | met | not run |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | met | -- |
-| mutants | 85%, and 70% in control | 27 of 30, 18 of 20 | met | -- |
-| faults | each planted fault caught | 4 of 4 | met | -- |
-| cells | about 50,000 placed | 60,610 routed with taps; 53,747 synthesized | recorded | not run |
+| mutants | 85%, and 70% in control | 27 of 30, 18 of 20 in control | met | -- |
+| faults | each planted fault caught | 6 of 6 | met | -- |
+| cells | about 50,000 placed | 60,739 placed with taps; 53,747 synthesized | recorded | 403 added, 8 resized, 2 moved |
 | utilization | 53% | 53.0% by the outline, 58.3% routed (cells, taps and macros) | met at the outline | frozen |
 | outline | 1.5:1, die at most 23,800 um2 | core 183.168 x 122.580 um, die 187.488 x 126.900 um (23,792 um2) | met | frozen |
-| SLVT share | at most 25% | 1.06% (645 of 60,610 cells) | met | not run |
+| SLVT share | at most 25% | 1.1% (flow report) | met | not run |
 | scan | 16 chains, one on `ahb_hclk` | 15 chains of 523 or 524 flops on `clk`, one of 258 on `ahb_hclk`, shifted through on the final netlist | met | not run |
-| skew at port registers | 30 ps from the mean | 46.9 ps at SS, 35.1 ps at TT, 29.4 ps at FF (`cg_data_reg_82` and `cg_data_reg_95` early); the sign-off bar of 58.8 ps passes | open at SS and TT | frozen |
-| clock slew | 60 ps at TT | 48.8 ps | met | frozen |
-| data-net transition | 150 ps (B0: 110 ps) | 146.8 ps at SS, no pin over | met | not run |
-| hold buffers | A0 and B0 together under 10% of the standard-cell area | 2.89% (3,292 buffers) on the final database, against 5.79% (6,616) in the second pass | met | not run |
+| skew at port registers | 30 ps from the mean | 48.3 ps at SS, 36.1 ps at TT, 30.002 ps at FF (`cg_data_reg_171` early); the sign-off bar of 58.8 ps passes | open | frozen |
+| clock slew | 60 ps at TT | 53.8 ps | met | frozen |
+| data-net transition | 150 ps (B0: 110 ps) | no pin over 150 ps; worst 144.2 ps at SS, on a clock buffer's input | met | 25 pins over 110 ps after repair, flow estimate |
+| hold buffers | A0 and B0 together under 10% of the standard-cell area | 3.00% (3,423 buffers) on the final database | met | 3.22%, flow figure |
 | power | workload activity, 1.5 mW per macro | 94.3 mW at TT | measured | not run |
-| static IR drop | 2% per rail | 1.30% on VDD, 1.18% on VSS, fed from the M9 pins | met | not run |
-| DRC, LVS, antennas | no class beyond a stock block's | DRC and LVS pass, no router violation; the kit has no antenna rules | met | not run |
+| static IR drop | 2% per rail | 1.30% (9.1 mV), fed from the M9 pins | met | not run |
+| LVS, antennas | no class beyond a stock block's | LVS passes; the kit has no antenna rules | met | not run |
 
 The specification asks 30 ps of skew at the port registers. Sign-off's own
-bar for `core_clk` is 58.8 ps, which run 3 passes, but the 30 ps target is met
-at FF only. The earliest port registers are output registers of the
-reconstruction port; in the second pass the figure was 34.4 ps at SS, also
-over 30 ps, which the README of that pass did not say. It stays open here.
+bar for `core_clk` is 58.8 ps, which run 4 passes, but the 30 ps target is
+missed at every corner, at FF by 0.002 ps. The earliest port registers are
+output registers of the reconstruction port; in the second pass the figure was
+34.4 ps at SS, and in the third 46.9 ps. It stays open here.
 
 ### Whole sign-off runs
 
-| check | run 2 (second pass, c8d4b27) | run 3 (third pass, ac237a1) |
-|---|---|---|
-| lock, design, bench, coverage, mutants | pass | pass |
-| gatesim, size, equiv, rtl, structure, crossings | pass | pass |
-| placement, macros, grid, corners, parasitics | pass | pass |
-| drc, lvs | pass | pass |
-| antenna | N/A (the kit has no antenna rules) | N/A |
-| sdc, constrained, exceptions, goals, faults | pass | pass (goals now hold the outline's die area) |
-| power | 94.1 mW at TT | 94.3 mW at TT |
-| ir | 1.66% on VDD, 1.53% on VSS | 1.30% on VDD, 1.18% on VSS |
-| routing | 3 M4 spacing markers | every item passes |
-| slack | `func` setup +15.9 ps; hold -1.9 ps at FF on 2; `scan_shift` hold -111 ps at SS on 41 | `func` setup +1.3 ps; hold -3.4 ps at FF on 7; `scan_shift` hold -3.1 ps at TT on 13, -7.4 ps at FF on 69 |
-| clocks | clock slew 77.5 ps at TT on 10 pins | every item passes |
-| electrical | 482 data pins over 150 ps at SS | every item passes |
-| record | power figure missing from `runs/signoff.csv` | hold slack and wire length moved by more than 2% |
-| verdict | SIGNOFF FAIL | SIGNOFF FAIL |
+| check | run 2 (second pass, c8d4b27) | run 3 (third pass, ac237a1) | run 4 (fourth pass, 0dadbd2) |
+|---|---|---|---|
+| lock, design, bench, coverage, mutants | pass | pass | pass |
+| gatesim, size, equiv, rtl, structure, crossings | pass | pass | pass |
+| placement, macros, grid, corners, parasitics | pass | pass | pass |
+| drc | pass | pass | 54 corner-to-corner errors (M2.S.6, M3.S.6) at the repair's new routes |
+| lvs | pass | pass | pass |
+| antenna | N/A (the kit has no antenna rules) | N/A | N/A |
+| sdc, constrained, exceptions, goals, faults | pass | pass (goals now hold the outline's die area) | pass |
+| power | 94.1 mW at TT | 94.3 mW at TT | 94.3 mW at TT |
+| ir | 1.66% on VDD, 1.53% on VSS | 1.30% on VDD, 1.18% on VSS | 1.30% |
+| routing | 3 M4 spacing markers | every item passes | 213 markers between the repair's new routes and held wires |
+| slack | `func` setup +15.9 ps; hold -1.9 ps at FF on 2; `scan_shift` hold -111 ps at SS on 41 | `func` setup +1.3 ps; hold -3.4 ps at FF on 7; `scan_shift` hold -3.1 ps at TT on 13, -7.4 ps at FF on 69 | every item passes: `func` setup +10.7 ps, hold +2.4 ps at FF; `scan_shift` hold +0.9 ps at FF |
+| clocks | clock slew 77.5 ps at TT on 10 pins | every item passes | every item passes |
+| electrical | 482 data pins over 150 ps at SS | every item passes | every item passes |
+| record | power figure missing from `runs/signoff.csv` | hold slack and wire length moved by more than 2% | figures written (`--record`) |
+| verdict | SIGNOFF FAIL | SIGNOFF FAIL | SIGNOFF FAIL |
 
 In run 3, routing, clocks and electrical failed only because their pending
-rows from the second pass had nothing left to hold; those rows are gone.
+rows from the second pass had nothing left to hold; in run 4, slack and record
+failed only on such rows from the third pass. Those rows are gone.
 
 ### Own checks
 
 The project's scripts cover what the sign-off command does not measure. Each
 has a `-bad` target that must see it fail on an input in `tests/cases/`.
 `make signoff` runs them all on the final database and netlist
-(`build/edec/reports/own_checks.txt`). In run 3 all six that ac237a1 runs
-passed; the hold-buffer check came later and was run by hand on the pass's
-tree and final databases.
+(`build/edec/reports/own_checks.txt`). In run 4 all eight passed, the
+hold-buffer check at 3,423 buffers (3.00%: macro inputs 675, scan inputs
+2,062, crossings 210, functional flops 476). The table gives run 3's details.
 
 | check | run 3 |
 |---|---|
@@ -135,7 +147,7 @@ tree and final databases.
 | `make sim-scan` (every chain shifted) and `sim-scan-bad` (two swapped chains, a cut chain) | pass, 16 chains with none wrong; fails on each, as it must |
 | `make check-hold-buffers` (count and area share by endpoint class, limit 10%) and `-bad` (every hold buffer at BUFx12f) | 3,292 buffers, 2.89%, on the final database, and 2,744 (2.43%) on the tree's (`runs/third_pass.rst`); the bad input fails at over 16% |
 | `make clock-reports` | skew of all core registers and macros 192.6 ps at SS (macros clocked early by design), 83.6 ps at the reconstruction outputs (the sign-off check, from the mean, passes) |
-| `make check-b0`, `check-b0-limits` (B0's frozen macros and grid, and its limits file against the locked one) | the bad inputs fail, as they must; the checks wait for B0 |
+| `make check-b0`, `check-b0-limits` (B0's frozen macros and grid, and its limits file against the locked one) | the bad inputs fail, as they must; the checks wait for a B0 database |
 
 ### Hand-off views
 
@@ -197,6 +209,7 @@ simulations behind it are in `runs/mutant_survivors.rst`.
 | `tests/cases/` | generated test cases (`FORMAT.rst` gives the layout), and the bad inputs that the project's own checks must reject |
 | `constraints/` | SDC for the `func` and `scan_shift` modes, in ps and fF |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage, and the GDS streamer |
+| `eco/` | the B0 change: its OpenROAD sessions, its settings, and the B0 constraints with the script that writes them from A0's |
 | `scripts/` | the floorplan and layout check, the clock report, the four-state and scan-shift simulations, and the layout pictures |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, layout pictures |
@@ -217,7 +230,9 @@ files are read where they lie.
 | `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (15.6 minutes on four processors, `runs/ci_time.rst`) |
 | `make signoff` | the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
-| `ROUTE_REPAIR=1` | puts the post-route repair (`repair`) between the detailed route and fill; off by default until its route passes sign-off's routing check |
+| `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
+| `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
+| `make b0` | the B0 change on the final A0 database (`eco/`): database, DEF, netlists, SPEF and GDS in `build/edec_b0`, timing in B0's constraints before and after it, and B0's own checks |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
