@@ -51,8 +51,12 @@ The tool's lines behind the transition figure::
 The 25 pins still over 110 ps after the repair were not listed in this trial.
 On the third pass's final layout, read with B0's constraints at SS, 514 pins
 were over 110 ps: 511 on data nets (183 of them driven by scan flops) and 3 on
-clock nets driven by BUFx12f, which the frozen tree may not change. Whether the
-B0 rules' 110 ps binds clock nets is open; the specification names data nets.
+clock nets driven by BUFx12f, which the frozen tree may not change. In run 4
+(``fourth_pass.rst``) the worst transition of the whole layout, 144.2 ps at SS,
+is on a clock buffer's input (``clkbuf_2_0_0_u_ctx.slot[0].entry[13].gate.gclk/A``).
+Whether the B0 rules' 110 ps binds clock nets is open: the specification names
+data nets, and B0's constraints set 110 ps on the whole design, so sign-off
+would hold the frozen tree to it.
 
 What is open
 ------------
