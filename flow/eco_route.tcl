@@ -7,6 +7,10 @@ set eco_max_rounds 8
 # Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
 # spacing of M2 and M3 is 20 nm
 set eco_keepout_um 0.02
+# 1: hold every wire that stays as special wiring while the router runs (eco_hold_wires); 0: leave them ordinary
+# routes, so that the router runs its own incremental mode and sees their corners and line ends. ECO_HOLD overrides.
+set eco_hold 0
+if {[info exists ::env(ECO_HOLD)]} { set eco_hold $::env(ECO_HOLD) }
 
 # Snapshot of every cell's master and place and every net's pins, written before the edits
 proc eco_net_pins {net} {
@@ -465,8 +469,13 @@ proc eco_route_round {drc_report prefix round {free {}}} {
     }
   }
   close $out
-  set held [eco_hold_wires $free]
-  puts "$prefix: round $round routes $unrouted nets among [dict size $free] routed nets, against [llength $held] held"
+  if {$::eco_hold} {
+    set held [eco_hold_wires $free]
+    puts "$prefix: round $round routes $unrouted nets among [dict size $free] routed nets, against [llength $held] held"
+  } else {
+    set held {}
+    puts "$prefix: round $round routes $unrouted nets in the router's incremental mode, no wire held"
+  }
   detailed_route -output_drc $drc_report -droute_end_iter 15 -verbose 1
   set violations [detailed_route_num_drvs]
   eco_release_wires $held

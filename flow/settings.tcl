@@ -141,7 +141,7 @@ set cap_margin_pct 10
 # Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3
 set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_setup_margin_ps 5
-set route_threads 10
+set route_threads 12
 # The post-route repair's nets that a buffer splits keep their old parasitics until the next extraction, which
 # left shift hold 3.6 ps short of the repair's figure at FF with a margin of 2 ps.
 set route_hold_margin_ps 5
