@@ -9,7 +9,9 @@ set eco_max_rounds 8
 set eco_keepout_um 0.02
 # 1: hold every wire that stays as special wiring while the router runs (eco_hold_wires); 0: leave them ordinary
 # routes, so that the router runs its own incremental mode and sees their corners and line ends. ECO_HOLD overrides.
-set eco_hold 0
+# With 0, the fifth full pass's repair stopped in the router's third pass with DRT-1231 (a pin without access
+# point) after an hour (runs/fifth_pass.rst), so the held route, which ends, is the default again.
+set eco_hold 1
 if {[info exists ::env(ECO_HOLD)]} { set eco_hold $::env(ECO_HOLD) }
 
 # Snapshot of every cell's master and place and every net's pins, written before the edits

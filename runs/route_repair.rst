@@ -208,3 +208,39 @@ obstruction at each marker are in ``flow/eco_round.tcl`` and
 were trial scripts and are not kept. Without ``ECO_CHECK``, the repair's route
 ends when the router reports no violation, so sign-off's routing check still
 finds the markers that it cannot see.
+
+The router's own incremental mode, no wire held
+-----------------------------------------------
+
+From commit df144f8 the repair's route holds no wire (``eco_hold`` 0 in
+``flow/eco_route.tcl``; ``ECO_HOLD=1`` brings the held route back). Every wire
+that stays is an ordinary route, so the router sees its corners and line ends,
+and the router runs its own incremental mode: in its first three passes the
+nets that kept their wires are not routed again, and from the fourth pass it
+repairs markers as in a full route, old wires included.
+
+Trial repair-p4 ran ``flow/route_repair.tcl`` of commit df144f8 with 14
+threads on a copy of the fourth pass's shift-repaired database
+(``repair_shift_tt.odb``), beside the first stages of the fifth pass (load
+about 22 on 15 cores). Its lines::
+
+    route_repair: before repair
+    worst slack max 10.69
+    worst slack min 4.40
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    route_repair: 214 cells added, resized or moved, 426 nets changed, 448 nets beside them, 448 wires taken off
+    route_repair: round 1 routes 874 nets in the router's incremental mode, no wire held
+    [INFO DRT-0199]   Number of violations = 2632.
+    [INFO DRT-0267] cpu time = 05:16:12, elapsed time = 00:25:49, memory = 23236.40 (MB), peak = 26712.88 (MB)
+
+The first pass took as long as the first pass of the whole route (30 min on
+12 threads in the fifth pass) and left 2,632 violations, nearly all between
+the 874 new routes and wires that may not move in that pass: shorts (M2 336,
+M3 304, M4 150), metal spacing (M2 569, M3 105), end-of-line keep-out (M2
+303, M3 153) and cut spacing (V3 60). The second pass visited the whole die
+again (about 60% in 16 min). The trial was stopped there, since the router of
+the fifth pass needed the memory (its peak was 26.7 GB, the whole route's
+about 24 GB, on 47 GB). The fifth pass's repair stage (``fifth_pass.rst``)
+ran this mode to its third pass: 2,632 and then 686 violations, after which
+the router stopped with ``DRT-1231`` on a register's data pin that the repair
+had not touched. The held route is the default again.

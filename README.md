@@ -58,6 +58,17 @@ again, but none of the four variants tried converged in the time a stage can
 take (`runs/route_repair.rst`). Without the repair, shift hold misses by 13.7
 ps at FF on the fourth pass's routed layout, so the repair stays on.
 
+The fifth full pass, one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
+a clean checkout of commit df144f8, tried the router's own incremental mode
+with no wire held (`ECO_HOLD=0`), in which the router sees every wire. Every
+stage before the repair gave the fourth pass's figures, and the detailed route
+took 152.5 min on 12 threads. In the repair, the router's first two passes
+each visited the whole die (29 and 30 min) and left 2,632 and then 686
+violations, and its third stopped with `DRT-1231` (a register's data pin,
+untouched by the repair, without access point). The run reached neither fill
+nor sign-off, so run 4 stays the last whole sign-off run, and the held route
+is the default again (`runs/fifth_pass.rst`).
+
 B0. The ECO scripts are committed (`eco/`, `make b0`): shift-mode hold repair
 at FF, TT and SS, one corner a session; transition, setup and hold repair in
 the functional mode; the incremental route; two rounds, then fill. Its first
@@ -231,6 +242,7 @@ files are read where they lie.
 | `make signoff` | the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
+| `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
 | `make b0` | the B0 change on the final A0 database (`eco/`): database, DEF, netlists, SPEF and GDS in `build/edec_b0`, timing in B0's constraints before and after it, and B0's own checks |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
