@@ -100,9 +100,17 @@ What follows
 * The held route (``eco_hold`` 1) is the default again, since it ends; it
   leaves the corner and line-end markers of the fourth pass.
 * The route without held wires needs the cause of ``DRT-1231`` in its third
-  pass, and fewer whole-die passes: its first two took an hour on 12 threads,
-  and in them no marker at an old wire could move. The router's single-step
-  mode (``detailed_route -single_step_dr``, then ``drt::step_dr``) takes each
-  pass's rip-up mode as an argument, so that every pass after the first can
-  repair markers, old wires included, in the tiles where they lie. It has not
-  been tried yet.
+  pass, and passes that cost less: its first two took an hour on 12 threads,
+  and in them no marker at an old wire could move.
+
+A second probe on the same copy, with 15 threads and the machine otherwise
+idle, ran the router in its single-step mode (``detailed_route
+-single_step_dr``, then ``drt::step_dr`` for each pass): a first pass in the
+incremental mode, then passes that repair markers, old wires included, in the
+tiles that hold them (the rip-up mode of the router's own fourth pass, size 7,
+offsets 0 to -6). The first pass took 22.3 min and left the same 2,632
+violations. The second, a marker pass, had done 20% of the die's tiles in
+5.0 min with the count unchanged, since the markers lie spread over most tiles
+and each tile is read whole; the probe was stopped there to land this record.
+So a marker pass costs about as much as an incremental one here, and the
+count after it is not known.
