@@ -151,7 +151,11 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log | { grep -E '^cts:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
-	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/cts_shift.log \
+	CORNER=FF FROM=cts_func TO=cts_shift_ff $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/cts_shift_ff.log \
+	  | { grep -E '^cts_shift:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
+	CORNER=TT FROM=cts_shift_ff TO=cts_shift_tt $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/cts_shift_tt.log \
+	  | { grep -E '^cts_shift:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
+	CORNER=SS FROM=cts_shift_tt TO=cts $(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/cts_shift_ss.log \
 	  | { grep -E '^cts_shift:|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
 	$(call stage_end)
 

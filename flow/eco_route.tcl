@@ -424,6 +424,12 @@ proc eco_place {snapshot} {
 proc eco_route {drc_report prefix} {
   set changed [eco_changed_cells]
   set touched [eco_touched_nets $changed]
+  # With no cell and no net changed, the routed wires stand as they are and the router does not run
+  if {![llength $changed] && ![llength $touched]} {
+    puts "$prefix: no cell added, resized or moved and no net changed; the routed wires stand"
+    close [open $::report_dir/${prefix}_rerouted.txt w]
+    return 0
+  }
   set blocking [eco_blocking_nets $changed]
   set destroyed [eco_destroy_wires [concat $touched $blocking]]
   puts "$prefix: [llength $changed] cells added, resized or moved, [llength $touched] nets changed,\

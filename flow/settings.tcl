@@ -127,8 +127,13 @@ set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_leaf_span_um 40
 set cts_setup_margin_ps 10
-set hold_margin_ps 10
-set shift_hold_margin_ps 2
+# The post-route repair changes a routed block, whose incremental route has not yet ended clean (runs/route_repair.rst),
+# so the margins before routing aim to leave it nothing: every hold slack at least route_hold_margin_ps (5 ps) on
+# the routed layout's extraction. From the margin of 10 ps, functional hold came out at +4.40 ps at FF there in
+# the fourth and fifth passes, 5.6 ps under it. The shift mode had 2 ps, and missed by 13.7 ps at FF, most of it
+# from the register that its port budgets counted from (cts_shift.tcl). Both now keep 12 ps.
+set hold_margin_ps 12
+set shift_hold_margin_ps 12
 set macro_clock_advance_ps 40
 set fabric_delay_tolerance_ps 10
 
