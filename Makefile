@@ -79,9 +79,12 @@ $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/ec
 	$(call stamp,openroad -version)
 
 # The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. Its incremental
-# route holds every wire it does not route, and the router does not see the held wires' corners and line ends: on
+# route holds the wires it does not route, and the router does not see the held wires' corners and line ends: on
 # the fourth pass, sign-off's routing check found markers between new routes and held wires (runs/fourth_pass.rst).
-# It stays on, since without it shift-mode hold missed by 13.7 ps at FF on that pass's routed layout.
+# The nets within ECO_ZONE_UM (flow/eco_route.tcl) of the wires taken up stay ordinary routes in the first round,
+# and a zone round (flow/eco_round.tcl, STEP=zone) then runs the router over the new routes and the nets beside
+# them as ordinary routes, with every other wire held. With nothing changed, neither round routes.
+# The repair stays on, since without it shift-mode hold missed by 13.7 ps at FF on the fourth pass's routed layout.
 ROUTE_REPAIR ?= 1
 # ECO_CHECK=1 gives the post-route repair and B0 further rounds of the incremental route (flow/eco_reroute.tcl),
 # each a check of the die by the router's checker in a new session and a route of the nets at its markers. They
@@ -183,8 +186,10 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	  | tee $(LOGS)/route_repair_shift_tt.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
+	FROM=repaired PREFIX=route_repair ROUND=2 STEP=zone $(OPENROAD) flow/eco_round.tcl 2>&1 \
+	  | tee $(LOGS)/route_repair_zone.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] \
-	  || FROM=repaired PREFIX=route_repair ROUND=2 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	  || FROM=repaired PREFIX=route_repair ROUND=3 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(LOGS)/route_repair_rounds.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
 	@left=$$(cat $(BUILD)/reports/route_repair_left.txt); [ "$$left" = 0 ] \
 	  || { echo "route_repair: $$left nets or routing violations left after the last round"; exit 1; }
@@ -363,7 +368,8 @@ $(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_setti
 	$(call stamp,openroad -version)
 
 # A round of the change: hold repair in shift mode at FF, TT and SS, one session each; transition, setup and hold
-# repair in the functional mode with the incremental route; then further rounds of routing, each in a session of
+# repair in the functional mode with the incremental route; a zone round over the new routes; then, with
+# ECO_CHECK=1, further rounds of routing, each in a session of
 # its own, until no violation or marker is left. Arguments: round, database it starts from.
 define b0_round
 	$(B0_ENV) ROUND=$(1) CORNER=FF FIRST=1 FROM=$(2) TO=shift_ff $(OPENROAD) eco/b0_shift.tcl 2>&1 \
@@ -374,8 +380,10 @@ define b0_round
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ss.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(B0_ENV) ROUND=$(1) FROM=shift $(OPENROAD) eco/b0.tcl 2>&1 | tee $(B0_LOGS)/b0_$(1).log \
 	  | { grep -E '^(b0|b0_round$(1)|FAIL):|^worst|RSZ-00(32|34|62|64)|DRT-0199|ERROR|Error' || true; }
+	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=2 STEP=zone $(OPENROAD) flow/eco_round.tcl 2>&1 \
+	  | tee $(B0_LOGS)/b0_$(1)_zone.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; }
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt)" = 0 ] \
-	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=2 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=3 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(B0_LOGS)/b0_$(1)_routes.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; }
 	@left=$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt); [ "$$left" = 0 ] \
 	  || { echo "b0: round $(1) left $$left nets or routing violations after its last route"; exit 1; }
@@ -496,7 +504,13 @@ sim-scan-bad: $$(NETLIST) $(RECORD) $(SIM_MODELS)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-layout check-layout-bad check-hold-buffers check-hold-buffers-bad sim-xprop sim-xprop-bad sim-scan \
   sim-scan-bad
-signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
+.PHONY: signoff signoff-a0 signoff-b0
+# Both revisions: A0 from the RTL, then the B0 change on A0's final database, each with its own checks and its
+# whole sign-off run. A failed own check or sign-off of A0 does not stop B0; make fails at the end if any check failed.
+signoff: signoff-b0
+	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt $(B0_BUILD)/reports/own_checks.txt
+
+signoff-a0: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	$(call stage_start)
 	@rm -f $(BUILD)/reports/own_checks.txt
 	@for check in $(OWN_CHECKS); do \
@@ -509,7 +523,25 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	cat $(BUILD)/reports/own_checks.txt
 	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 	$(call stage_end)
-	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt
+
+# B0's own checks run on its final database and netlist: the layout check, hold buffers of A0 and B0 together,
+# the frozen macros and grid, B0's limits against the locked ones, and the four-state and scan-shift simulations
+B0_OWN_CHECKS := check-layout check-hold-buffers check-hold-buffers-bad check-frozen-layout check-frozen-layout-bad \
+  check-b0-limits check-b0-limits-bad sim-xprop sim-scan
+signoff-b0: signoff-a0 $(B0_BUILD)/final.gds $(B0_BUILD)/final.v b0-reports
+	$(call stage_start)
+	@rm -f $(B0_BUILD)/reports/own_checks.txt
+	@for check in $(B0_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check DB=$(B0_BUILD)/final.odb NETLIST=$(B0_BUILD)/final.v \
+	      HOLD_REPORT=$(B0_BUILD)/reports/hold_buffers.rpt; then \
+	    echo "PASS $$check" >> $(B0_BUILD)/reports/own_checks.txt; \
+	  else \
+	    echo "FAIL $$check" >> $(B0_BUILD)/reports/own_checks.txt; \
+	  fi; \
+	done
+	cat $(B0_BUILD)/reports/own_checks.txt
+	signoff run signoff/edec_b0.toml -j 8 --out build/signoff/edec_b0 $(SIGNOFF_FLAGS) 2>&1 | tee $(B0_LOGS)/signoff.log
+	$(call stage_end)
 
 # Hand-off views
 # make views writes A0's views to build/views/a0, and B0's to build/views/b0 once build/edec_b0 holds its final

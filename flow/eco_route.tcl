@@ -7,6 +7,12 @@ set eco_max_rounds 8
 # Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
 # spacing of M2 and M3 is 20 nm
 set eco_keepout_um 0.02
+# Signal nets with a wire within this distance of a wire of a net that the route takes up or lays stay ordinary
+# routes beside the held wires (eco_zone_nets), so that the router sees their corners and line ends; 0 holds them
+# all. It is ten times the corner spacing of M2 and M3, so that a new route that moves a few tracks from the old one
+# still meets ordinary routes. ECO_ZONE_UM overrides.
+set eco_zone_um 0.2
+if {[info exists ::env(ECO_ZONE_UM)]} { set eco_zone_um $::env(ECO_ZONE_UM) }
 # 1: hold every wire that stays as special wiring while the router runs (eco_hold_wires); 0: leave them ordinary
 # routes, so that the router runs its own incremental mode and sees their corners and line ends. ECO_HOLD overrides.
 # With 0, the fifth full pass's repair stopped in the router's third pass with DRT-1231 (a pin without access
@@ -55,6 +61,14 @@ proc eco_cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A cell's state with its master's threshold flavour left out: the LVT, RVT and SLVT twins of a cell have the same
+# footprint and pins and differ only in their implant layers, so a swap between them changes neither place nor route
+proc eco_footprint {state} {
+  set master [lindex $state 0]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} master
+  return [lreplace $state 0 0 $master]
+}
+
 # Hold repair to the margin
 # repair_timing -hold ends after any pass in which it backed a buffer out (a slew that rose by a fifth), with
 # endpoints still short, so it is called again for as long as that raises the worst hold slack. An endpoint still
@@ -90,7 +104,7 @@ proc eco_legalize {} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::eco_cells $name]} continue
-    if {[lindex [dict get $::eco_cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[lindex [eco_footprint [dict get $::eco_cells $name]] 0] ne [lindex [eco_footprint [eco_cell_state $inst]] 0]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -101,12 +115,13 @@ proc eco_legalize {} {
   }
 }
 
-# Cells added, resized or moved since the snapshot
+# Cells added, resized or moved since the snapshot; a swap to a threshold twin in place is no change here
 proc eco_changed_cells {} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne [eco_cell_state $inst]} {
+    if {![dict exists $::eco_cells $name] \
+        || [eco_footprint [dict get $::eco_cells $name]] ne [eco_footprint [eco_cell_state $inst]]} {
       lappend changed $inst
     }
   }
@@ -201,6 +216,100 @@ proc eco_blocking_nets {cells} {
     dict set nets [$net getName] $net
   }
   return [dict values $nets]
+}
+
+# Metal layers that a wire shape covers: its own, or for a via its bottom and top layers
+proc eco_shape_layers {shape rect} {
+  if {![$rect isVia]} { return [list [[$shape cget -layer] getName]] }
+  set via [$rect getTechVia]
+  if {$via eq "NULL"} { set via [$rect getVia] }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Boxes of the wire shapes of the given nets, grown by bloat_um on every side, in a hash of 2 um bins by layer
+proc eco_wire_bins {nets bloat_um} {
+  set block [ord::get_db_block]
+  set bloat [expr {round($bloat_um * [$block getDefUnits])}]
+  set bin [expr {2 * [$block getDefUnits]}]
+  set bins [dict create]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        set x0 [expr {[$rect xMin] - $bloat}]
+        set x1 [expr {[$rect xMax] + $bloat}]
+        set y0 [expr {[$rect yMin] - $bloat}]
+        set y1 [expr {[$rect yMax] + $bloat}]
+        foreach layer [eco_shape_layers $shape $rect] {
+          for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+              dict lappend bins $layer,$i,$j [list $x0 $y0 $x1 $y1]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $bins
+}
+
+# Signal nets, other than the given ones, with a wire shape that meets one of the boxes of eco_wire_bins on its layer
+proc eco_nets_in_bins {bins own} {
+  set block [ord::get_db_block]
+  set bin [expr {2 * [$block getDefUnits]}]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $own [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set near 0
+    $iterator begin $wire
+    while {!$near && [$iterator getNextPath $path]} {
+      while {!$near && [$iterator getNextShape $shape]} {
+        set rect [$shape cget -shape]
+        set left [$rect xMin]
+        set right [$rect xMax]
+        set bottom [$rect yMin]
+        set top [$rect yMax]
+        foreach layer [eco_shape_layers $shape $rect] {
+          for {set i [expr {$left / $bin}]} {!$near && $i <= $right / $bin} {incr i} {
+            for {set j [expr {$bottom / $bin}]} {!$near && $j <= $top / $bin} {incr j} {
+              if {![dict exists $bins $layer,$i,$j]} continue
+              foreach box [dict get $bins $layer,$i,$j] {
+                lassign $box x0 y0 x1 y1
+                if {$right >= $x0 && $left <= $x1 && $top >= $y0 && $bottom <= $y1} {
+                  set near 1
+                  break
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$near} { dict set found [$net getName] 1 }
+  }
+  return $found
+}
+
+# The zone of the given nets: names of the signal nets with a wire within eco_zone_um of one of theirs
+# The router does not see the corners and line ends of a held wire (runs/route_repair.rst), so the nets beside the
+# wires that a route takes up, or that it laid, stay ordinary routes while it runs. They keep their wires and
+# guides; the router's passes that repair markers may route them again.
+proc eco_zone_nets {nets} {
+  if {$::eco_zone_um <= 0 || ![llength $nets]} { return [dict create] }
+  set own [dict create]
+  foreach net $nets { dict set own [$net getName] 1 }
+  return [eco_nets_in_bins [eco_wire_bins $nets $::eco_zone_um] $own]
 }
 
 # Clock wires kept clear of the changed cells
@@ -304,20 +413,30 @@ proc eco_hold_wires {{free {}}} {
         }
       }
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
     $wire detach
     $net clearGuides
     $net setSpecial
-    lappend held [list $net $wire $swire]
+    lappend held [list $net $wire $swire $guides]
   }
   return $held
 }
 
+# The held nets get their own wires and guides back; a later round may leave them ordinary routes, which the
+# router's repair passes can route again only along a guide
 proc eco_release_wires {held} {
   foreach item $held {
-    lassign $item net wire swire
+    lassign $item net wire swire guides
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
   }
 }
 
@@ -428,15 +547,44 @@ proc eco_route {drc_report prefix} {
   if {![llength $changed] && ![llength $touched]} {
     puts "$prefix: no cell added, resized or moved and no net changed; the routed wires stand"
     close [open $::report_dir/${prefix}_rerouted.txt w]
+    close [open $::report_dir/${prefix}_laid.txt w]
     return 0
   }
   set blocking [eco_blocking_nets $changed]
+  # The new routes run near the wires taken off, so the nets beside those wires stay ordinary routes
+  set zone [eco_zone_nets [concat $touched $blocking]]
   set destroyed [eco_destroy_wires [concat $touched $blocking]]
   puts "$prefix: [llength $changed] cells added, resized or moved, [llength $touched] nets changed,\
-    [llength $blocking] nets beside them, $destroyed wires taken off"
+    [llength $blocking] nets beside them, $destroyed wires taken off, [dict size $zone] nets within $::eco_zone_um um\
+    of them left ordinary routes"
   global_connect
   close [open $::report_dir/${prefix}_rerouted.txt w]
-  return [eco_route_round $drc_report $prefix 1]
+  close [open $::report_dir/${prefix}_laid.txt w]
+  return [eco_route_round $drc_report $prefix 1 $zone]
+}
+
+# A round that routes nothing new: the nets that the earlier rounds laid afresh, and the nets within eco_zone_um of their
+# wires, are ordinary routes while every other wire is held, so that the router's checker sees the corners and line
+# ends beside the new routes, and its repair passes route again the nets at its markers. Returns the count of the
+# router's violations left.
+proc eco_zone_round {drc_report prefix round} {
+  set block [ord::get_db_block]
+  set nets {}
+  set in [open $::report_dir/${prefix}_laid.txt]
+  while {[gets $in name] >= 0} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend nets $net }
+  }
+  close $in
+  if {$::eco_zone_um <= 0 || ![llength $nets]} {
+    puts "$prefix: round $round has no zone to check (zone $::eco_zone_um um, [llength $nets] nets laid)"
+    return 0
+  }
+  set free [eco_zone_nets $nets]
+  foreach net $nets { dict set free [$net getName] 1 }
+  puts "$prefix: round $round checks [llength $nets] routed nets and [expr {[dict size $free] - [llength $nets]}]\
+    nets within $::eco_zone_um um of them as ordinary routes"
+  return [eco_route_round $drc_report $prefix $round $free]
 }
 
 # One round of the incremental route: a whole global route for fresh guides, then the detailed route of every net
@@ -454,14 +602,17 @@ proc eco_route_round {drc_report prefix round {free {}}} {
 
   set unrouted 0
   set out [open $list a]
+  set laid [open $::report_dir/${prefix}_laid.txt a]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
       incr unrouted
       dict set rerouted [$net getName] 1
       puts $out [$net getName]
+      puts $laid [$net getName]
     }
   }
   close $out
+  close $laid
 
   # A whole global route takes about a minute and gives every unrouted net a guide
   foreach {layer adjustment} $::route_adjustments {
