@@ -31,7 +31,9 @@ proc b0_figures {when} {
 }
 b0_figures "round $round, before repair"
 
-# Buffers are never removed, since a removed cell counts as moved
+# Threshold swaps first, which move nothing and need no route; buffers are never removed, since a removed cell
+# counts as moved
+b0_swap_transition b0_round$round
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_buffer_removal
 eco_repair_hold $b0_hold_margin_ps b0_round$round
