@@ -129,8 +129,9 @@ proc b0_change_figures {prefix} {
 # A data net's driver that is an LVT gate or buffer takes its SLVT twin, which has the same footprint and pins
 # (eco_footprint), so that it neither moves nor needs a new route; repair_design then buffers or resizes what is
 # left. Registers and clock gates keep their masters (b0_hold_clock_tree), and clock nets are not touched. On the
-# sixth pass's tree-stage database, read at SS with placement estimates, 47 such swaps took the data pins over
-# 110 ps from 370 to 236, and what stayed was mostly on nets driven by scan flops. Repeated while a pass swaps.
+# sixth pass's tree-stage database, read at SS and FF with placement estimates and the clock tree held, 18 such
+# swaps took the pins over 110 ps from 371 to 262; of the drivers left, most were scan flops. Repeated while a pass
+# swaps.
 # Returns the count of cells swapped.
 proc b0_swap_transition {prefix} {
   set block [ord::get_db_block]
