@@ -11,6 +11,7 @@ set_thread_count $threads
 set round $::env(ROUND)
 read_db $build_dir/$::env(FROM).odb
 read_corners
+eco_read_rvt {ss ff}
 source $platform/setRC.tcl
 # The extracted parasitics come before the constraints, which pick the register that the port budgets count from
 # as the clocks are timed when they are read. Nets that the shift sessions split are missing from the SPEF; the
@@ -36,6 +37,7 @@ b0_figures "round $round, before repair"
 b0_swap_transition b0_round$round
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_buffer_removal
+eco_swap_hold $b0_hold_margin_ps b0_round$round func
 eco_repair_hold $b0_hold_margin_ps b0_round$round
 b0_figures "round $round, after repair"
 

@@ -25,6 +25,7 @@ if {[info exists ::env(FIRST)] && $::env(FIRST)} {
 foreach lib [concat [cell_libs $corner $place_flavours 1] $macro_libs] {
   read_liberty $lib
 }
+eco_read_rvt [list $corner]
 source $platform/setRC.tcl
 read_spef [b0_parasitics $round]
 set ::clock_tree_built 1
@@ -38,6 +39,8 @@ puts "b0_shift: [b0_hold_clock_tree 1] clock tree cells held"
 
 puts "b0_shift: round $round, $corner before repair"
 report_worst_slack -min
+# Threshold swaps of the hold buffers first, which move nothing and need no route
+eco_swap_hold $b0_hold_margin_ps b0_shift_round${round}_$corner shift
 eco_repair_hold $b0_hold_margin_ps b0_shift_round${round}_$corner
 puts "b0_shift: round $round, $corner after repair"
 report_worst_slack -min

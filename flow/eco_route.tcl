@@ -97,6 +97,110 @@ proc eco_repair_hold {margin_ps prefix} {
   return [sta::worst_slack -min]
 }
 
+# Hold repair by threshold swap
+# A hold buffer of an earlier repair (named hold*) on a path short of the margin takes its RVT twin, which is slower
+# and has the same footprint and pins (eco_footprint), so that nothing moves and nothing is routed again. In the
+# shift mode a buffer is swapped only if it feeds scan inputs alone, directly or through other hold buffers, since
+# the functional mode does not time a scan input; in the functional mode only where its setup slack stays above
+# setup_ps at the corners loaded. A swapped buffer whose output then breaks the transition limit goes back to LVT.
+# The session must have read the RVT Liberty (eco_read_rvt). With parasitics from a SPEF a swap keeps them; with
+# estimated ones the resizer drops those of the swapped cells' nets until estimate_parasitics runs again, and on
+# the sixth pass's tree-stage database the swaps read 5 to 15 ps worse in hold until it had. There, with the margin
+# raised to 15 ps to find work, 2,011 swaps took the functional endpoints under it from 3,380 to 2,685, and 1,311
+# in the shift mode at FF from 3,539 to 3,056; setup stayed at +6.50 ps. Returns the count of buffers swapped.
+proc eco_feeds_scan_only {pin depth} {
+  if {$depth > 8} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $load lib_pin_name] eq "SI"} continue
+    if {[catch {set cell [get_cells -of_objects $load]}]} { return 0 }
+    if {![string match hold* [get_name $cell]]} { return 0 }
+    set out [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {$out eq "" || ![eco_feeds_scan_only $out [expr {$depth + 1}]]} { return 0 }
+  }
+  return 1
+}
+
+proc eco_swap_hold {margin_ps prefix mode {setup_ps 20}} {
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # The paths are read whole before any swap, since a swap makes the paths found before it unreadable
+    set candidates [dict create]
+    set ends 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100000 -endpoint_path_count 1] {
+      incr ends
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {set cell [get_cells -of_objects $pin]}]} continue
+        if {![string match hold* [get_name $cell]]} continue
+        dict set candidates [get_full_name $cell] [list $cell $pin]
+      }
+    }
+    set count 0
+    foreach {name item} $candidates {
+      lassign $item cell pin
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      if {$mode eq "shift"} {
+        if {![eco_feeds_scan_only $pin 0]} continue
+      } elseif {[get_property $pin slack_max] < $setup_ps} {
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+      if {$lib_cell eq ""} continue
+      replace_cell $cell $lib_cell
+      dict set swapped $name $master
+      incr count
+    }
+    puts "$prefix: pass $pass, $ends endpoints under $margin_ps ps, $count hold buffers swapped from LVT to RVT"
+    if {$count == 0} break
+  }
+
+  # Back to LVT where a swap broke the transition limit
+  set file $::report_dir/${prefix}_swap_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set back 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[catch {set cell [get_cells -of_objects $driver]}]} continue
+      set cell_name [get_full_name $cell]
+      if {![dict exists $swapped $cell_name]} continue
+      replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $cell_name]] 0]
+      dict unset swapped $cell_name
+      incr back
+    }
+  }
+  close $in
+  puts "$prefix: [dict size $swapped] hold buffers stay RVT, $back went back to LVT for the transition limit"
+  return [dict size $swapped]
+}
+
+# The RVT Liberty of the corners loaded, for eco_swap_hold alone: its cells stay barred from every repair
+proc eco_read_rvt {corners} {
+  foreach corner $corners {
+    set libs [lsearch -all -inline [cell_libs [string toupper $corner] {R}] *RVT*]
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+  set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+}
+
 # New and resized cells are legalized with every other cell locked in place
 proc eco_legalize {} {
   set block [ord::get_db_block]

@@ -6,6 +6,7 @@ set_thread_count $threads
 
 read_db $build_dir/repair_shift_tt.odb
 read_corners
+eco_read_rvt {ss ff}
 source $platform/setRC.tcl
 # The extracted parasitics come before the constraints, which pick the register that the port budgets count from
 # as the clocks are timed when they are read. Nets that the shift sessions split are missing from the SPEF; the
@@ -22,6 +23,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
+eco_swap_hold $route_hold_margin_ps route_repair func
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 5
 puts "route_repair: after repair"
 report_worst_slack -max

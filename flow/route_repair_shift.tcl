@@ -17,6 +17,7 @@ if {$::env(FROM) eq "routed"} {
 foreach lib [concat [cell_libs $corner $place_flavours 1] $macro_libs] {
   read_liberty $lib
 }
+eco_read_rvt [list $corner]
 source $platform/setRC.tcl
 # Nets that an earlier session split are missing from the SPEF; the hold margin allows for them
 read_spef $build_dir/routed.spef
@@ -30,6 +31,8 @@ repair_settings
 
 puts "route_repair_shift: $corner before repair"
 report_worst_slack -min
+# Threshold swaps of the hold buffers first, which move nothing and need no route
+eco_swap_hold $route_hold_margin_ps route_repair_shift_$corner shift
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 5
 puts "route_repair_shift: $corner after repair"
 report_worst_slack -min
