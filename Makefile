@@ -506,9 +506,13 @@ OWN_CHECKS := check-layout check-layout-bad check-hold-buffers check-hold-buffer
   sim-scan-bad
 .PHONY: signoff signoff-a0 signoff-b0
 # Both revisions: A0 from the RTL, then the B0 change on A0's final database, each with its own checks and its
-# whole sign-off run. A failed own check or sign-off of A0 does not stop B0; make fails at the end if any check failed.
+# whole sign-off run. A failed own check or sign-off run of A0 does not stop B0; make fails at the end if an own
+# check failed or a sign-off run ended with a failure (its exit code, kept in reports/signoff_exit.txt).
 signoff: signoff-b0
 	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt $(B0_BUILD)/reports/own_checks.txt
+	@for file in $(BUILD)/reports/signoff_exit.txt $(B0_BUILD)/reports/signoff_exit.txt; do \
+	  [ "$$(cat $$file)" = 0 ] || { echo "signoff: $$file holds $$(cat $$file), not 0"; exit 1; }; \
+	done
 
 signoff-a0: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	$(call stage_start)
@@ -521,7 +525,8 @@ signoff-a0: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 	  fi; \
 	done
 	cat $(BUILD)/reports/own_checks.txt
-	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run signoff/edec.toml -j 8 --out build/signoff/edec $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log; \
+	  echo $$? > $(BUILD)/reports/signoff_exit.txt
 	$(call stage_end)
 
 # B0's own checks run on its final database and netlist: the layout check, hold buffers of A0 and B0 together,
@@ -540,8 +545,16 @@ signoff-b0: signoff-a0 $(B0_BUILD)/final.gds $(B0_BUILD)/final.v b0-reports
 	  fi; \
 	done
 	cat $(B0_BUILD)/reports/own_checks.txt
-	signoff run signoff/edec_b0.toml -j 8 --out build/signoff/edec_b0 $(SIGNOFF_FLAGS) 2>&1 | tee $(B0_LOGS)/signoff.log
+	signoff run signoff/edec_b0.toml -j 8 --out build/signoff/edec_b0 $(SIGNOFF_FLAGS) 2>&1 | tee $(B0_LOGS)/signoff.log; \
+	  echo $$? > $(B0_BUILD)/reports/signoff_exit.txt
 	$(call stage_end)
+
+# The release bars of both revisions, on the databases that make signoff built and signed off; nothing may be open
+.PHONY: release
+release:
+	signoff run signoff/edec.toml --release -j 8 --out build/signoff/edec_release 2>&1 | tee $(LOGS)/signoff_release.log
+	signoff run signoff/edec_b0.toml --release -j 8 --out build/signoff/edec_b0_release 2>&1 \
+	  | tee $(B0_LOGS)/signoff_release.log
 
 # Hand-off views
 # make views writes A0's views to build/views/a0, and B0's to build/views/b0 once build/edec_b0 holds its final

@@ -21,65 +21,76 @@ pass's, whose placement inputs did not change).
 
 ## Status
 
-Neither revision is signed off yet.
+Neither revision is signed off. The last whole sign-off run is run 4 (the
+fourth full pass, commit 0dadbd2); the A0 figures below come from it.
 
-A0. The fourth full pass is one `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 0dadbd2, with nothing brought forward (run 4
-below, `runs/fourth_pass.rst`). It is the first pass with the post-route
-repair as a stage. It took 4 h 47.5 min: 257 minutes of flow stages (184 of
-them in the detailed router on 10 threads, 24 in the repair), 8 of the
-project's checks and 21 of sign-off. Timing is closed: every setup and hold
-item of sign-off run 4 passes, with `func` setup +10.7 ps at SS and hold
-+0.9 ps at FF in `scan_shift` and +2.4 ps in `func`. Run 4's verdict is
-SIGNOFF FAIL only through the repair's routing: sign-off's routing check found
-213 corner-spacing and end-of-line markers between the repair's new routes and
-the wires it held, and the DRC deck 54 corner-to-corner errors at them. Its
-slack and record checks failed only on the third pass's pending rows, which
-had nothing left to hold and are now removed.
+A0: closed and open. In run 4 every setup and hold item passed (`func` setup
++10.7 ps at SS; hold +2.4 ps at FF in `func`, +0.9 ps at FF in `scan_shift`),
+as did clock slew, data-net transition, power, static drop, LVS and the
+project's eight own checks. Its verdict was SIGNOFF FAIL only through the
+post-route repair's incremental route: sign-off's routing check found 213
+corner-spacing and end-of-line markers between the repair's new routes and the
+wires it held as special wiring, whose corners and line ends the router does
+not see, and the DRC deck found 54 corner-to-corner errors at them. These two
+rows stand in `signoff/pending`. Two changes since aim at them, and neither
+has reached a sign-off run yet:
 
-Shift-mode hold is closed by the repair. The third pass missed it because the
-flow's sessions chose a different register than sign-off for the port budgets
-to count from: they left the registers behind clock gates out of the mean
-clock arrival (OpenSTA passes no edge through a gate whose test enable is held
-at 1), read the constraints before the parasitics, and loaded two corners.
-Shift-mode sessions now read a sequential Liberty whose gates' timing arc has
-no enable condition, as sign-off's does, the parasitics come first, and the
-post-route shift repair runs one corner a session. On a copy of the third
-pass's routed layout (trial repair-p3b, `runs/route_repair.rst`), sign-off
-then passed every setup and hold item.
+* Nothing to route (commit e56a1d8). The shift-mode hold repair after the
+  tree runs one corner a session, so that its port budgets count from the
+  register that sign-off picks (with two corners loaded it counted from
+  another, the cause of the fifth pass's -13.7 ps shift hold at FF after
+  routing and of the 213 post-route hold buffers), and the hold margins before
+  routing are 12 ps in both modes. The post-route repair should then find no
+  hold slack under its 5 ps margin, and with no cell changed the routed wires
+  stand.
+* A zone of ordinary routes (commit 05cca9d). Where an incremental route does
+  run, the nets with a wire within 0.2 um of a wire that it takes up stay
+  ordinary routes, and a zone round in a new session then runs the router over
+  the new routes and every net within 0.2 um of them, with all other wires
+  held, so that the router sees the corners and line ends beside each new
+  route and its repair passes may route those nets again. Held nets now keep
+  their guides. This was tried on synthetic wires only.
 
-What stays open in A0 is the post-route repair's incremental route. It holds
-every wire it does not route as special wiring, and the router does not see
-the corners and line ends of held wires: its own count ends at 0 while
-sign-off's routing check finds corner-spacing and end-of-line markers between
-new and held wires (166 on trial repair-p3b). The router's checker finds them
-when run in a new session, and `ECO_CHECK=1` adds rounds that check and route
-again, but none of the four variants tried converged in the time a stage can
-take (`runs/route_repair.rst`). Without the repair, shift hold misses by 13.7
-ps at FF on the fourth pass's routed layout, so the repair stays on.
+The sixth full pass, one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
+a clean checkout of e56a1d8, was started to judge the first change. The
+session's machine ran about half as fast as the fifth pass's: global placement
+took 19.6 min against 11.7, and the router's first pass 61.5 min and 11 h
+15 min of processor time against 29.4 min and 5 h 38 min. The detailed route
+was in its second pass when the session had to land, so the pass has no
+repair, fill or sign-off (`runs/sixth_pass.rst`). At the fifth pass's speed
+the whole `make signoff` of A0 would take about 4 h (its stages to the end of
+the detailed route took 193 min, and fill, reports, own checks and sign-off
+took 36 min in the fourth pass); on the sixth pass's machine about 7 h.
 
-The fifth full pass, one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
-a clean checkout of commit df144f8, tried the router's own incremental mode
-with no wire held (`ECO_HOLD=0`), in which the router sees every wire. Every
-stage before the repair gave the fourth pass's figures, and the detailed route
-took 152.5 min on 12 threads. In the repair, the router's first two passes
-each visited the whole die (29 and 30 min) and left 2,632 and then 686
-violations, and its third stopped with `DRT-1231` (a register's data pin,
-untouched by the repair, without access point). The run reached neither fill
-nor sign-off, so run 4 stays the last whole sign-off run, and the held route
-is the default again (`runs/fifth_pass.rst`).
+The fifth full pass (commit df144f8) tried the router's own incremental mode
+with no wire held (`ECO_HOLD=0`): its first two passes each visited the whole
+die and left 2,632 and then 686 violations, and its third stopped with
+`DRT-1231` on a pin that the repair had not touched (`runs/fifth_pass.rst`).
 
-B0. The ECO scripts are committed (`eco/`, `make b0`): shift-mode hold repair
-at FF, TT and SS, one corner a session; transition, setup and hold repair in
-the functional mode; the incremental route; two rounds, then fill. Its first
-trial, on the repair trial's A0 layout, brought the pins over 110 ps from 534
-to 25 and shift hold at FF from -2.16 to +5.01 ps, with 403 cells added, 8
-resized and 2 of 65,062 moved, and hold buffers of A0 and B0 at 3.22% of the
-standard-cell area (`runs/b0_eco.rst`). It stopped in its route, which has the
-same fault as A0's repair, so B0 has no database and no sign-off run.
+B0. The ECO (`eco/`, `make b0`) repairs hold in shift mode at FF, TT and SS,
+one corner a session, then transition, setup and hold in the functional mode,
+and routes with the same incremental route as A0's repair, in two rounds, then
+fill. From commit 9ee3ce2 it repairs transition first by swapping the LVT
+drivers of data nets to their SLVT twins, and from 69c3237 hold first by
+swapping hold buffers on short paths to their RVT twins (the post-route repair
+of A0 does the same); the twins have the same footprint and pins, so nothing
+moves and nothing is routed again for them. On the sixth pass's tree-stage
+database with placement estimates, 18 transition swaps took the pins over
+110 ps from 371 to 262, and 2,011 hold swaps took the functional endpoints
+under a 15 ps trial margin from 3,380 to 2,685. Its first trial (`runs/b0_eco.rst`), on an
+earlier A0 layout, brought the pins over 110 ps from 534 to 25 and shift hold
+at FF from -2.16 to +5.01 ps, with 403 cells added, 8 resized and 2 of 65,062
+moved, and hold buffers of A0 and B0 at 3.22% of the standard-cell area; it
+stopped in its route, so B0 has no database and no sign-off run. Open besides
+the route: the B0 constraints set 110 ps on the whole design, and run 4's worst
+transition, 144.2 ps at SS, is on a clock buffer's input of the frozen tree,
+while the specification gives the B0 figure for data nets; whether sign-off
+can hold the data nets alone to 110 ps has not been tried.
 
-Each open item stands in `signoff/pending` with its figure and cause. The
-block is flat, so flat timing across a hierarchy does not apply.
+`make signoff` now runs both revisions, A0 and then the B0 change with its own
+checks and its sign-off run (`make signoff-a0` for A0 alone). It has not yet
+run as a whole. The block is flat, so flat timing across a hierarchy does not
+apply.
 
 ## Targets
 
@@ -239,11 +250,14 @@ files are read where they lie.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (15.6 minutes on four processors, `runs/ci_time.rst`) |
-| `make signoff` | the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
+| `make signoff` | both revisions: `signoff-a0`, then the B0 change (`make b0`), B0's own checks on its final database and netlist (`build/edec_b0/reports/own_checks.txt`) and its whole sign-off run into `build/signoff/edec_b0`; it fails at the end if any own check failed |
+| `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
+| `ECO_ZONE_UM=0.2` | the zone of the incremental route (the default): nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone round after it; 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
+| `make release` | `signoff run --release` on both revisions' databases, into `build/signoff/edec_release` and `build/signoff/edec_b0_release`; for a commit whose `make signoff` gave SIGNOFF PASS at both |
 | `make b0` | the B0 change on the final A0 database (`eco/`): database, DEF, netlists, SPEF and GDS in `build/edec_b0`, timing in B0's constraints before and after it, and B0's own checks |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
