@@ -75,6 +75,7 @@ $(BUILD)/route.stamp: flow/detail_route.tcl $(SETTINGS) $(BUILD)/groute.odb FORC
 	$(call stamp,openroad -version)
 
 $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_round.tcl \
+  flow/eco_zone.tcl \
   flow/extract.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
@@ -82,8 +83,8 @@ $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/ec
 # route holds the wires it does not route, and the router does not see the held wires' corners and line ends: on
 # the fourth pass, sign-off's routing check found markers between new routes and held wires (runs/fourth_pass.rst).
 # The nets within ECO_ZONE_UM (flow/eco_route.tcl) of the wires taken up stay ordinary routes in the first round,
-# and a zone round (flow/eco_round.tcl, STEP=zone) then runs the router over the new routes and the nets beside
-# them as ordinary routes, with every other wire held. With nothing changed, neither round routes.
+# and zone rounds (flow/eco_zone.tcl) then run the router over the new routes and the nets beside them as ordinary
+# routes, with every other wire held, until one leaves no violation. With nothing changed, no round routes.
 # The repair stays on, since without it shift-mode hold missed by 13.7 ps at FF on the fourth pass's routed layout.
 ROUTE_REPAIR ?= 1
 # ECO_CHECK=1 gives the post-route repair and B0 further rounds of the incremental route (flow/eco_reroute.tcl),
@@ -186,10 +187,9 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	  | tee $(LOGS)/route_repair_shift_tt.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
-	FROM=repaired PREFIX=route_repair ROUND=2 STEP=zone $(OPENROAD) flow/eco_round.tcl 2>&1 \
-	  | tee $(LOGS)/route_repair_zone.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
+	FROM=repaired PREFIX=route_repair ROUND=2 $(OPENROAD) flow/eco_zone.tcl 2>&1 | tee $(LOGS)/route_repair_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] \
-	  || FROM=repaired PREFIX=route_repair ROUND=3 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	  || FROM=repaired PREFIX=route_repair ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(LOGS)/route_repair_rounds.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
 	@left=$$(cat $(BUILD)/reports/route_repair_left.txt); [ "$$left" = 0 ] \
 	  || { echo "route_repair: $$left nets or routing violations left after the last round"; exit 1; }
@@ -364,6 +364,7 @@ eco/constraints/%.sdc: constraints/%.sdc eco/constraints/b0_sdc.tcl
 	tclsh eco/constraints/b0_sdc.tcl $< $@
 
 $(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_settings.tcl flow/eco_route.tcl flow/eco_reroute.tcl \
+  flow/eco_zone.tcl \
   flow/eco_round.tcl flow/extract.tcl $(SETTINGS) $(B0_SDC) $(BUILD)/final.odb FORCE
 	$(call stamp,openroad -version)
 
@@ -380,10 +381,10 @@ define b0_round
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ss.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(B0_ENV) ROUND=$(1) FROM=shift $(OPENROAD) eco/b0.tcl 2>&1 | tee $(B0_LOGS)/b0_$(1).log \
 	  | { grep -E '^(b0|b0_round$(1)|FAIL):|^worst|RSZ-00(32|34|62|64)|DRT-0199|ERROR|Error' || true; }
-	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=2 STEP=zone $(OPENROAD) flow/eco_round.tcl 2>&1 \
-	  | tee $(B0_LOGS)/b0_$(1)_zone.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; }
+	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=2 $(OPENROAD) flow/eco_zone.tcl 2>&1 \
+	  | tee $(B0_LOGS)/b0_$(1)_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt)" = 0 ] \
-	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=3 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
+	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(B0_LOGS)/b0_$(1)_routes.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; }
 	@left=$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt); [ "$$left" = 0 ] \
 	  || { echo "b0: round $(1) left $$left nets or routing violations after its last route"; exit 1; }

@@ -33,6 +33,16 @@ if {$::env(STEP) eq "check"} {
     puts "$prefix: [eco_clear_keepouts] keep-out obstructions taken off"
   }
 } elseif {$::env(STEP) eq "zone"} {
+  # Nets of pins at which an earlier round's router stopped with DRT-1231 are laid afresh (eco_zone.tcl)
+  if {[info exists ::env(ECO_DROP_PINS)] && $::env(ECO_DROP_PINS) ne ""} {
+    set nets {}
+    foreach name $::env(ECO_DROP_PINS) {
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$prefix: pin $name not found" }
+      lappend nets [$iterm getNet]
+    }
+    puts "$prefix: round $round takes up the wires of [eco_destroy_wires $nets] nets at pins without access"
+  }
   set left [eco_zone_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]
 } else {
   set left [eco_route_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]

@@ -2,8 +2,9 @@
 
 # The router's checker runs over the die in this many strips after an incremental route (eco_check_nets)
 set eco_check_strips 4
-# Further rounds of an incremental route, at most (eco_reroute.tcl)
+# Further rounds of an incremental route, at most (eco_reroute.tcl), and zone rounds (eco_zone.tcl)
 set eco_max_rounds 8
+set eco_zone_rounds 4
 # Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
 # spacing of M2 and M3 is 20 nm
 set eco_keepout_um 0.02
