@@ -23,6 +23,7 @@ read_sdc eco/constraints/func.sdc
 set_propagated_clock [all_clocks]
 repair_settings
 puts "b0: [b0_hold_clock_tree 1] clock tree cells held"
+set_max_transition $b0_data_transition_ps [current_design]
 
 proc b0_figures {when} {
   puts "b0: $when"

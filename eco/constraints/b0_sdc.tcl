@@ -1,4 +1,5 @@
-# B0 constraints from A0's: the B0 hold uncertainty and transition limit in place of A0's, every other line kept
+# B0 constraints from A0's: the B0 hold uncertainty and data-net transition limit in place of A0's, every other
+# line kept
 # Usage: tclsh eco/constraints/b0_sdc.tcl constraints/MODE.sdc eco/constraints/MODE.sdc
 
 lassign $argv source target
@@ -6,9 +7,13 @@ set in [open $source]
 set text [read $in]
 close $in
 
+# The B0 transition figure is the specification's data-net limit: the data paths of every clock get 110 ps, and
+# the clock network, which B0 freezes, keeps A0's 150 ps on the whole design. OpenSTA holds each pin to the
+# tightest limit that applies to it.
 set changes {
   {set_clock_uncertainty -hold 5 [all_clocks]} {set_clock_uncertainty -hold 10 [all_clocks]}
-  {set_max_transition 150 [current_design]} {set_max_transition 110 [current_design]}
+  {set_max_transition 150 [current_design]}
+  "set_max_transition 150 \[current_design\]\nset_max_transition -data_path 110 \[all_clocks\]"
 }
 foreach {old new} $changes {
   set count [llength [regexp -all -inline -indices -- [string map {[ \\[ ] \\] - \\-} $old] $text]]
