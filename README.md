@@ -81,11 +81,18 @@ under a 15 ps trial margin from 3,380 to 2,685. Its first trial (`runs/b0_eco.rs
 earlier A0 layout, brought the pins over 110 ps from 534 to 25 and shift hold
 at FF from -2.16 to +5.01 ps, with 403 cells added, 8 resized and 2 of 65,062
 moved, and hold buffers of A0 and B0 at 3.22% of the standard-cell area; it
-stopped in its route, so B0 has no database and no sign-off run. Open besides
-the route: the B0 constraints set 110 ps on the whole design, and run 4's worst
-transition, 144.2 ps at SS, is on a clock buffer's input of the frozen tree,
-while the specification gives the B0 figure for data nets; whether sign-off
-can hold the data nets alone to 110 ps has not been tried.
+stopped in its route, so B0 has no database and no sign-off run.
+
+The specification gives B0's 110 ps for data nets, and run 4's worst
+transition, 144.2 ps at SS, is on a clock buffer's input of the tree that B0
+freezes. From commit 3a7e1f1 the B0 constraints hold the data paths of every
+clock to 110 ps (`set_max_transition -data_path`) and leave the clock network
+at A0's 150 ps. Two things follow, each handled in the project: the resizer
+reads only the design's limit, so B0's functional repair sets 110 ps on the
+whole design with the clock nets held; and a net that no clock times, such as
+`test_mode`, is held to 150 ps only by the constraints, so the own check
+`check-data-transition` holds every data net to 110 ps at SS, TT and FF. Whether
+sign-off's constraint check accepts the data-path form has not been run.
 
 `make signoff` now runs both revisions, A0 and then the B0 change with its own
 checks and its sign-off run (`make signoff-a0` for A0 alone). It has not yet
@@ -170,6 +177,7 @@ hold-buffer check at 3,423 buffers (3.00%: macro inputs 675, scan inputs
 | `make check-hold-buffers` (count and area share by endpoint class, limit 10%) and `-bad` (every hold buffer at BUFx12f) | 3,292 buffers, 2.89%, on the final database, and 2,744 (2.43%) on the tree's (`runs/third_pass.rst`); the bad input fails at over 16% |
 | `make clock-reports` | skew of all core registers and macros 192.6 ps at SS (macros clocked early by design), 83.6 ps at the reconstruction outputs (the sign-off check, from the mean, passes) |
 | `make check-b0`, `check-b0-limits` (B0's frozen macros and grid, and its limits file against the locked one) | the bad inputs fail, as they must; the checks wait for a B0 database |
+| `make check-data-transition` (B0's 110 ps on every data net) and `-bad` (A0's final layout) | not yet run on a layout; a copy that reads placement estimates failed, as it must, on the sixth pass's tree-stage database (370 data pins over 110 ps at SS) |
 
 ### Hand-off views
 
@@ -261,6 +269,7 @@ files are read where they lie.
 | `make b0` | the B0 change on the final A0 database (`eco/`): database, DEF, netlists, SPEF and GDS in `build/edec_b0`, timing in B0's constraints before and after it, and B0's own checks |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
+| `make check-data-transition` | B0's 110 ps on every data net of B0's final layout at SS, TT and FF (`scripts/data_transition.tcl`); `-bad` must see it fail on A0's final layout |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
 | `make picture` | the layout pictures in `doc/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
