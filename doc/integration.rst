@@ -176,13 +176,19 @@ A0 and B0
 
 B0 is an ECO on the routed A0 database for the chip's revised hold and
 transition rules. It adds hold buffers and resizes data-path cells and leaves
-everything that the top sees in the layout unchanged.
+everything that the top sees in the layout unchanged. Where it can, it swaps a
+cell for its twin of another threshold flavour, which has the same footprint
+and pins: LVT drivers of data nets to SLVT for transition, and hold buffers to
+RVT for hold. Such a cell neither moves nor needs a new route, so B0's
+netlist and Liberty views name RVT cells that A0's do not.
 
 =============================  ==============================  ==============================
 item                           A0                              B0
 =============================  ==============================  ==============================
 hold uncertainty               5 ps                            10 ps at SS and FF
-data-net transition            at most 150 ps                  at most 110 ps
+data-net transition            at most 150 ps                  at most 110 ps on data nets;
+                                                               the frozen clock network keeps
+                                                               150 ps
 setup                          met at 850 MHz, 35 ps           the same
                                uncertainty
 function and ports             RTL frozen                      the same, proved equivalent
