@@ -532,9 +532,10 @@ OWN_CHECKS := check-layout check-layout-bad check-hold-buffers check-hold-buffer
   sim-scan-bad
 .PHONY: signoff signoff-a0 signoff-b0
 # Both revisions: A0 from the RTL, then the B0 change on A0's final database, each with its own checks and its
-# whole sign-off run. A failed own check or sign-off run of A0 does not stop B0; make fails at the end if an own
+# whole sign-off run. B0 needs A0's final database, not its sign-off, so with make -j2 A0's checks and sign-off run
+# beside the B0 change. A failed own check or sign-off run of A0 does not stop B0; make fails at the end if an own
 # check failed or a sign-off run ended with a failure (its exit code, kept in reports/signoff_exit.txt).
-signoff: signoff-b0
+signoff: signoff-a0 signoff-b0
 	@! grep -q '^FAIL' $(BUILD)/reports/own_checks.txt $(B0_BUILD)/reports/own_checks.txt
 	@for file in $(BUILD)/reports/signoff_exit.txt $(B0_BUILD)/reports/signoff_exit.txt; do \
 	  [ "$$(cat $$file)" = 0 ] || { echo "signoff: $$file holds $$(cat $$file), not 0"; exit 1; }; \
@@ -559,7 +560,7 @@ signoff-a0: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 # the frozen macros and grid, B0's limits against the locked ones, and the four-state and scan-shift simulations
 B0_OWN_CHECKS := check-layout check-hold-buffers check-hold-buffers-bad check-frozen-layout check-frozen-layout-bad \
   check-b0-limits check-b0-limits-bad check-data-transition check-data-transition-bad sim-xprop sim-scan
-signoff-b0: signoff-a0 $(B0_BUILD)/final.gds $(B0_BUILD)/final.v b0-reports
+signoff-b0: $(B0_BUILD)/final.gds $(B0_BUILD)/final.v b0-reports
 	$(call stage_start)
 	@rm -f $(B0_BUILD)/reports/own_checks.txt
 	@for check in $(B0_OWN_CHECKS); do \
