@@ -45,11 +45,14 @@ has reached a sign-off run yet:
   stand.
 * A zone of ordinary routes (commit 05cca9d). Where an incremental route does
   run, the nets with a wire within 0.2 um of a wire that it takes up stay
-  ordinary routes, and a zone round in a new session then runs the router over
-  the new routes and every net within 0.2 um of them, with all other wires
-  held, so that the router sees the corners and line ends beside each new
-  route and its repair passes may route those nets again. Held nets now keep
-  their guides. This was tried on synthetic wires only.
+  ordinary routes, and zone rounds, each a session of its own, then run the
+  router over the new routes and every net within 0.2 um of them, with all
+  other wires held, so that the router sees the corners and line ends beside
+  each new route and its repair passes may route those nets again; they repeat
+  until one leaves no violation (at most four), and a round stopped by
+  `DRT-1231` has the next lay that pin's net afresh. Held nets now keep their
+  guides. This was tried on synthetic wires and with a stand-in round script
+  only; no router has run it.
 
 The sixth full pass, one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
 a clean checkout of e56a1d8, was started to judge the first change. The
@@ -94,9 +97,10 @@ whole design with the clock nets held; and a net that no clock times, such as
 `check-data-transition` holds every data net to 110 ps at SS, TT and FF. Whether
 sign-off's constraint check accepts the data-path form has not been run.
 
-`make signoff` now runs both revisions, A0 and then the B0 change with its own
-checks and its sign-off run (`make signoff-a0` for A0 alone). It has not yet
-run as a whole. The block is flat, so flat timing across a hierarchy does not
+`make signoff` now runs both revisions: A0, and the B0 change on A0's final
+database with its own checks and its sign-off run, which with `make -j2` runs
+beside A0's own checks and sign-off (`make signoff-a0` for A0 alone). It has
+not yet run as a whole. The block is flat, so flat timing across a hierarchy does not
 apply.
 
 ## Targets
