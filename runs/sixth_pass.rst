@@ -70,3 +70,25 @@ boot, 0.8% over ten minutes of the router's second pass), so each processor
 of this machine does about half the work of the fifth pass's. In the router's
 first 50 minutes the machine also ran a local ``.ci/run`` at ``nice`` 19, whose
 own time rose to 44 min from about 16.
+
+The router's passes, against the fifth pass's:
+
+=====  =======================  =======================
+pass   sixth pass               fifth pass
+=====  =======================  =======================
+0      61.5 min, 21,978 left    29.4 min, 21,322 left
+1      82.5 min, 3,184 left     40.3 min, 3,319 left
+=====  =======================  =======================
+
+The route then went on into its third pass, which the session's end stopped.
+At this speed the detailed route would have taken about five hours.
+
+What follows
+------------
+
+* The pass must run again from a clean checkout, whole, on a machine whose
+  processors do the fifth pass's work in its time, or with the time of each
+  stage planned from this record.
+* The routing and drc rows return to the pending list with run 4's figures,
+  since no later run has judged them; the run that is to pass takes them out
+  before it starts, as e56a1d8 did.
