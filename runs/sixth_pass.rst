@@ -78,9 +78,10 @@ pass   sixth pass               fifth pass
 =====  =======================  =======================
 0      61.5 min, 21,978 left    29.4 min, 21,322 left
 1      82.5 min, 3,184 left     40.3 min, 3,319 left
+2      64.7 min, 2,344 left     35.2 min, 2,376 left
 =====  =======================  =======================
 
-The route then went on into its third pass, which the session's end stopped.
+The route then went on into its fourth pass, which the session's end stopped.
 At this speed the detailed route would have taken about five hours.
 
 What follows

@@ -59,7 +59,8 @@ a clean checkout of e56a1d8, was started to judge the first change. The
 session's machine ran about half as fast as the fifth pass's: global placement
 took 19.6 min against 11.7, and the router's first pass 61.5 min and 11 h
 15 min of processor time against 29.4 min and 5 h 38 min. The detailed route
-was in its second pass when the session had to land, so the pass has no
+was in its fourth pass (2,344 violations after the third, as in the fifth
+pass) when the session had to land, so the pass has no
 repair, fill or sign-off (`runs/sixth_pass.rst`). At the fifth pass's speed
 the whole `make signoff` of A0 would take about 4 h (its stages to the end of
 the detailed route took 193 min, and fill, reports, own checks and sign-off
