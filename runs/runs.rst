@@ -48,7 +48,7 @@ pass-5      same                              droute     --        --           
 pass-5      same                              repair     +10.7     --           -13.7     --        686     --
 pass-6      commit e56a1d8, clean             tree       +5.7      --           -80.8     --        --      --
 pass-6      same                              groute     -15.5     --           --        0         --      --
-pass-6      same                              droute     --        --           --        --        21,978  --
+pass-6      same                              droute     --        --           --        --        2,344   --
 b0-trial    repair-p3b final database         B0 repair  +1.6      --           -2.2      --        --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
@@ -59,6 +59,6 @@ its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 (pass-2), ``route_repair.rst`` (repair-7 and the trials before it),
 ``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),
 ``fourth_pass.rst`` (pass-4), ``route_repair.rst`` (repair-p4), ``fifth_pass.rst`` (pass-5, stopped in the repair with ``DRT-1231``), ``sixth_pass.rst`` (pass-6, stopped in the
-detailed route by the session's end; its DRC figure is the router's count after its first pass), ``b0_eco.rst`` (b0-trial), ``ci_time.rst`` (the time of ``make
+detailed route by the session's end; its DRC figure is the router's count after its third pass), ``b0_eco.rst`` (b0-trial), ``ci_time.rst`` (the time of ``make
 ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run on the second pass, as ``signoff run --record`` wrote them.
