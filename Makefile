@@ -82,9 +82,11 @@ $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/ec
 # The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. Its incremental
 # route holds the wires it does not route, and the router does not see the held wires' corners and line ends: on
 # the fourth pass, sign-off's routing check found markers between new routes and held wires (runs/fourth_pass.rst).
-# The nets within ECO_ZONE_UM (flow/eco_route.tcl) of the wires taken up stay ordinary routes in the first round,
-# and zone rounds (flow/eco_zone.tcl) then run the router over the new routes and the nets beside them as ordinary
-# routes, with every other wire held, until one leaves no violation. With nothing changed, no round routes.
+# The repair's session routes nothing: flow/eco_zone.tcl runs the rounds of the route, each a session of its own. In
+# the first, the nets within ECO_ZONE_UM (flow/eco_route.tcl) of the wires taken up stay ordinary routes; zone
+# rounds then run the router over the new routes and the nets beside them as ordinary routes, with every other wire
+# held, until one leaves no violation. A round stopped by DRT-1231 is run again with that pin's net laid afresh.
+# With nothing changed, no round routes.
 # The repair stays on, since without it shift-mode hold missed by 13.7 ps at FF on the fourth pass's routed layout.
 ROUTE_REPAIR ?= 1
 # ECO_CHECK=1 gives the post-route repair and B0 further rounds of the incremental route (flow/eco_reroute.tcl),
@@ -187,7 +189,7 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	  | tee $(LOGS)/route_repair_shift_tt.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
-	FROM=repaired PREFIX=route_repair ROUND=2 $(OPENROAD) flow/eco_zone.tcl 2>&1 | tee $(LOGS)/route_repair_zone.log
+	FROM=repaired PREFIX=route_repair ROUND=1 $(OPENROAD) flow/eco_zone.tcl 2>&1 | tee $(LOGS)/route_repair_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] \
 	  || FROM=repaired PREFIX=route_repair ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(LOGS)/route_repair_rounds.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
@@ -369,9 +371,9 @@ $(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_setti
 	$(call stamp,openroad -version)
 
 # A round of the change: hold repair in shift mode at FF, TT and SS, one session each; transition, setup and hold
-# repair in the functional mode with the incremental route; a zone round over the new routes; then, with
-# ECO_CHECK=1, further rounds of routing, each in a session of
-# its own, until no violation or marker is left. Arguments: round, database it starts from.
+# repair in the functional mode; the incremental route's first round and its zone rounds over the new routes
+# (flow/eco_zone.tcl); then, with ECO_CHECK=1, further rounds of routing, each in a session of its own, until no
+# violation or marker is left. Arguments: round, database it starts from.
 define b0_round
 	$(B0_ENV) ROUND=$(1) CORNER=FF FIRST=1 FROM=$(2) TO=shift_ff $(OPENROAD) eco/b0_shift.tcl 2>&1 \
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ff.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
@@ -381,7 +383,7 @@ define b0_round
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ss.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(B0_ENV) ROUND=$(1) FROM=shift $(OPENROAD) eco/b0.tcl 2>&1 | tee $(B0_LOGS)/b0_$(1).log \
 	  | { grep -E '^(b0|b0_round$(1)|FAIL):|^worst|RSZ-00(32|34|62|64)|DRT-0199|ERROR|Error' || true; }
-	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=2 $(OPENROAD) flow/eco_zone.tcl 2>&1 \
+	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=1 $(OPENROAD) flow/eco_zone.tcl 2>&1 \
 	  | tee $(B0_LOGS)/b0_$(1)_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt)" = 0 ] \
 	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \

@@ -1,7 +1,7 @@
 # B0 transition, setup and hold repair of edec in the functional B0 constraints, then the incremental route
 # Environment: ROUND, A0 (A0's build folder), FROM (the checkpoint that the round's shift sessions wrote). The
-# shift mode's hold repair of the same round has run before, one corner a session (b0_shift.tcl). Violations and
-# markers that the route leaves are routed again by flow/eco_reroute.tcl, in sessions of their own; their count goes
+# shift mode's hold repair of the same round has run before, one corner a session (b0_shift.tcl). The nets that the
+# repair leaves without wires are routed by flow/eco_zone.tcl, each round in a session of its own; their count goes
 # to REPORT_DIR/b0_roundROUND_left.txt.
 source flow/settings.tcl
 source flow/eco_route.tcl
@@ -48,7 +48,7 @@ eco_read_snapshot $build_dir/snapshot.txt
 b0_change_figures b0
 eco_read_snapshot $build_dir/round_snapshot.txt
 
-set left [eco_route $report_dir/b0_round${round}_drc_round1.rpt b0_round$round]
+set left [eco_route b0_round$round]
 b0_hold_clock_tree 0
 write_db $build_dir/round$round.odb
 set out [open $report_dir/b0_round${round}_left.txt w]

@@ -2,8 +2,9 @@
 # (eco_reroute.tcl runs them)
 # Environment: FROM (checkpoint, written back), PREFIX (the ECO's name), ROUND, STEP: check (the router's checker
 # over the die, and the new nets at its markers lose their wires and get a keep-out; eco_check_nets), route (the
-# routing of every net without wires; eco_route_round) or zone (the router's passes over the new routes and the nets
-# beside them as ordinary routes, every other wire held; eco_zone_round). Each step writes a count to REPORT_DIR/PREFIX_left.txt: after a check, the
+# routing of every net without wires; eco_route_round), first (the first round after the repair's edits, with the
+# nets that eco_route named as ordinary routes; eco_first_round) or zone (the router's passes over the new routes
+# and the nets beside them as ordinary routes, every other wire held; eco_zone_round). Each step writes a count to REPORT_DIR/PREFIX_left.txt: after a check, the
 # nets without wires; after a route, the nets routed and the violations left, which the next check must look at.
 # The two steps are sessions of their own: the checker builds the router's view of the die with every wire as an
 # ordinary route, and a detailed_route in the same session then checked every wire of the die in each of its
@@ -32,8 +33,8 @@ if {$::env(STEP) eq "check"} {
   if {$left == 0} {
     puts "$prefix: [eco_clear_keepouts] keep-out obstructions taken off"
   }
-} elseif {$::env(STEP) eq "zone"} {
-  # Nets of pins at which an earlier round's router stopped with DRT-1231 are laid afresh (eco_zone.tcl)
+} elseif {$::env(STEP) in {first zone}} {
+  # Nets of pins at which an earlier session's router stopped with DRT-1231 are laid afresh (eco_zone.tcl)
   if {[info exists ::env(ECO_DROP_PINS)] && $::env(ECO_DROP_PINS) ne ""} {
     set nets {}
     foreach name $::env(ECO_DROP_PINS) {
@@ -43,7 +44,11 @@ if {$::env(STEP) eq "check"} {
     }
     puts "$prefix: round $round takes up the wires of [eco_destroy_wires $nets] nets at pins without access"
   }
-  set left [eco_zone_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]
+  if {$::env(STEP) eq "first"} {
+    set left [eco_first_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]
+  } else {
+    set left [eco_zone_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]
+  }
 } else {
   set left [eco_route_round $report_dir/${prefix}_drc_round$round.rpt $prefix $round]
 }

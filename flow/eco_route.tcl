@@ -2,9 +2,10 @@
 
 # The router's checker runs over the die in this many strips after an incremental route (eco_check_nets)
 set eco_check_strips 4
-# Further rounds of an incremental route, at most (eco_reroute.tcl), and zone rounds (eco_zone.tcl)
+# Further rounds of an incremental route, at most (eco_reroute.tcl), and the rounds of eco_zone.tcl, its first round
+# included
 set eco_max_rounds 8
-set eco_zone_rounds 4
+set eco_zone_rounds 5
 # Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
 # spacing of M2 and M3 is 20 nm
 set eco_keepout_um 0.02
@@ -643,16 +644,20 @@ proc eco_place {snapshot} {
   check_placement -verbose
 }
 
-# Take the wires off every net that changed or blocks a changed cell, then route them (eco_route_round). Returns
-# the count of the router's violations left.
-proc eco_route {drc_report prefix} {
+# Take the wires off every net that changed or blocks a changed cell, and name the nets that stay ordinary routes
+# beside them in REPORT_DIR/PREFIX_free.txt. The router does not run in this session: the first round of the route
+# is a session of its own (eco_round.tcl with STEP=first, run by eco_zone.tcl), so that a router stopped by DRT-1231
+# on a pin without access point loses no work of the repair, and the next session lays that pin's net afresh.
+# Returns the count of nets left without wires.
+proc eco_route {prefix} {
   set changed [eco_changed_cells]
   set touched [eco_touched_nets $changed]
+  foreach list {rerouted laid free} {
+    close [open $::report_dir/${prefix}_$list.txt w]
+  }
   # With no cell and no net changed, the routed wires stand as they are and the router does not run
   if {![llength $changed] && ![llength $touched]} {
     puts "$prefix: no cell added, resized or moved and no net changed; the routed wires stand"
-    close [open $::report_dir/${prefix}_rerouted.txt w]
-    close [open $::report_dir/${prefix}_laid.txt w]
     return 0
   }
   set blocking [eco_blocking_nets $changed]
@@ -663,9 +668,37 @@ proc eco_route {drc_report prefix} {
     [llength $blocking] nets beside them, $destroyed wires taken off, [dict size $zone] nets within $::eco_zone_um um\
     of them left ordinary routes"
   global_connect
-  close [open $::report_dir/${prefix}_rerouted.txt w]
-  close [open $::report_dir/${prefix}_laid.txt w]
-  return [eco_route_round $drc_report $prefix 1 $zone]
+  set out [open $::report_dir/${prefix}_free.txt w]
+  foreach name [dict keys $zone] { puts $out $name }
+  close $out
+  return [eco_unrouted_count]
+}
+
+# Signal nets of more than one pin without wires
+proc eco_unrouted_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} { incr count }
+  }
+  return $count
+}
+
+# The first round of the incremental route: every net without wires, with the nets that eco_route named in
+# REPORT_DIR/PREFIX_free.txt as ordinary routes and every other wire held. Returns the count of the router's
+# violations left.
+proc eco_first_round {drc_report prefix round} {
+  set free [dict create]
+  set in [open $::report_dir/${prefix}_free.txt]
+  while {[gets $in name] >= 0} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set free $name 1 }
+  }
+  close $in
+  if {![eco_unrouted_count] && ![dict size $free]} {
+    puts "$prefix: round $round has no net to route"
+    return 0
+  }
+  return [eco_route_round $drc_report $prefix $round $free]
 }
 
 # A round that routes nothing new: the nets that the earlier rounds laid afresh, and the nets within eco_zone_um of their

@@ -1,8 +1,10 @@
-# Zone rounds of the incremental route after a timing ECO, each an openroad session of its own (eco_round.tcl with
-# STEP=zone), until one leaves no routing violation or eco_zone_rounds have run
+# The incremental route after a timing ECO, each round an openroad session of its own (eco_round.tcl): the first
+# round (STEP=first) routes the nets that the ECO's session left without wires (eco_route), and zone rounds
+# (STEP=zone) then run over the new routes and the nets beside them, until one leaves no routing violation or
+# eco_zone_rounds have run
 # Environment: FROM (checkpoint, written back by each round), PREFIX (the ECO's name), ROUND (the first round's
-# number). The count left by the last round stays in REPORT_DIR/PREFIX_left.txt, and each round's log in
-# REPORT_DIR/PREFIX_zone_roundN.log.
+# number), FIRST_STEP (the first round's step: first, the default, or zone). The count left by the last round stays
+# in REPORT_DIR/PREFIX_left.txt, and each round's log in REPORT_DIR/PREFIX_zone_roundN.log.
 # A round whose router stops with DRT-1231 (a pin without access point; the fifth full pass's repair stopped so on a
 # pin that it had not touched) has written nothing. The next round then takes up the wires of that pin's net first
 # (ECO_DROP_PINS), so that the router lays it afresh with the round's other nets, as 'signoff help closing' advises.
@@ -14,9 +16,12 @@ set prefix $::env(PREFIX)
 set left_file $report_dir/${prefix}_left.txt
 set drop {}
 set left -1
+set step first
+if {[info exists ::env(FIRST_STEP)]} { set step $::env(FIRST_STEP) }
+if {$step ni {first zone}} { error "$prefix: FIRST_STEP must be first or zone, not $step" }
 for {set round $first} {$round < $first + $eco_zone_rounds} {incr round} {
   set ::env(ROUND) $round
-  set ::env(STEP) zone
+  set ::env(STEP) $step
   set ::env(ECO_DROP_PINS) [join $drop]
   set log $report_dir/${prefix}_zone_round$round.log
   file delete $left_file
@@ -32,21 +37,25 @@ for {set round $first} {$round < $first + $eco_zone_rounds} {incr round} {
   }]
   if {$failed || ![file exists $left_file]} {
     if {![llength $pins]} {
-      puts "$prefix: zone round $round stopped: $message"
+      puts "$prefix: round $round ($step) stopped: $message"
       exit 1
     }
     set drop [lsort -unique [concat $drop $pins]]
-    puts "$prefix: zone round $round stopped with DRT-1231 at [join $pins]; the next round lays their nets afresh"
+    puts "$prefix: round $round ($step) stopped with DRT-1231 at [join $pins]; the next round repeats it and lays\
+      their nets afresh"
     continue
   }
   set in [open $left_file]
   set left [string trim [read $in]]
   close $in
   set drop {}
-  if {$left == 0} break
+  # The first round's router cannot see the corners and line ends of held wires beside its new routes, so at least
+  # one zone round follows it
+  if {$step eq "zone" && $left == 0} break
+  set step zone
 }
-if {$left < 0} {
-  puts "$prefix: no zone round ended in $eco_zone_rounds"
+if {$left < 0 || $step ne "zone"} {
+  puts "$prefix: no round ended in $eco_zone_rounds"
   exit 1
 }
-puts "$prefix: [expr {min($round, $first + $eco_zone_rounds - 1) - $first + 1}] zone rounds, $left left"
+puts "$prefix: [expr {min($round, $first + $eco_zone_rounds - 1) - $first + 1}] rounds, $left left"

@@ -30,8 +30,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 eco_place $build_dir/repair_snapshot.txt
-# Violations and markers left are routed again by eco_reroute.tcl, in sessions of their own
-set left [eco_route $report_dir/route_repair_drc_round1.rpt route_repair]
+# The nets left without wires are routed by eco_zone.tcl, each round in a session of its own
+set left [eco_route route_repair]
 write_db $build_dir/repaired.odb
 set out [open $report_dir/route_repair_left.txt w]
 puts $out $left
