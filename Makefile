@@ -56,7 +56,7 @@ $(BUILD)/scan.stamp: flow/scan.tcl $(SETTINGS) $(BUILD)/pdn.odb FORCE
 	$(call stamp,openroad -version)
 
 $(BUILD)/global.stamp: flow/global_place.tcl flow/stitch.tcl $(SETTINGS) constraints/func.sdc $(BUILD)/scan.odb FORCE
-	$(call stamp,openroad -version)
+	$(call stamp,openroad -version; echo timing_driven=$(or $(PLACE_TIMING_DRIVEN),1))
 
 $(BUILD)/place.stamp: flow/place.tcl $(SETTINGS) constraints/func.sdc $(BUILD)/global.odb FORCE
 	$(call stamp,openroad -version)
@@ -246,11 +246,15 @@ $(BUILD)/reports/placed.done: $(BUILD)/reports.stamp
 # The test command: model self-test, the sign-off tool's function checks, and the flow through global
 # placement with its reports, the early sign-off run and the floorplan check. All that needs no placed
 # database runs beside the chain of flow stages, and the five checks of the placed database run beside each
-# other, so CI waits for little more than synthesis and placement.
+# other, so CI waits for little more than synthesis and placement. CI places without the timing-driven mode
+# (flow/global_place.tcl), whose repair passes took most of its time, in a build folder of its own, so that its
+# placement never stands in for the flow's.
+CI_BUILD := build/ci
 CI_PLACED_CHECKS := ci-report-func ci-report-scan_shift ci-check-floorplan ci-check-floorplan-bad ci-early
 .PHONY: $(CI_PLACED_CHECKS)
 ci:
-	$(MAKE) --no-print-directory -j8 --output-sync=target ci-model ci-function ci-flow THREADS=4
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-model ci-function ci-flow THREADS=4 \
+	  BUILD=$(CI_BUILD) BUILD_DIR=$(CI_BUILD) PLACE_TIMING_DRIVEN=0
 
 # The model must pass its self-test and fail it when one bin is corrupted
 ci-model:
