@@ -87,3 +87,25 @@ bench of this branch, with lines at 99.7%, branches at 99.1% and 28 of 30 and
 for timing had no locked files beside them. ``make ci`` was not timed on the
 full machine here, and global placement, at about 11 minutes, now sets the CI
 time almost alone.
+
+Placement without the timing-driven mode
+----------------------------------------
+
+A timed probe of global placement alone (``flow/global_place.tcl`` on the
+sixth pass's scan database, two threads, each log line stamped) showed where
+the stage's time goes: the Nesterov placement took 45 s to its first
+timing-driven point (iteration 270), and the repair inside that point was
+still running at 1,004 s. So ``make ci`` now places without the timing-driven
+mode (``PLACE_TIMING_DRIVEN=0``), in a build folder of its own
+(``build/ci``), and the global stamp records the mode, so that CI's placement
+never stands in for the flow's. CI judges constraints, taps, pins and chains
+on it, which the mode does not touch; the flow's own placement is unchanged.
+
+A local ``.ci/run`` on commit 9e364cc, from a clean clone with an empty HOME,
+at ``nice`` 19 beside a detailed route of 12 threads and probes of 3, passed in
+11 min 40 s (``/usr/bin/time``). From ``build/ci/logs/stage_times.txt``:
+synthesis 257 s, floorplan, grid and scan 134 s, global placement 115 s; the
+function checks took design 16 s, bench 120 s, coverage 197 s and mutants
+493 s, beside the flow; the early run's checks ended at 189 s. The longest
+chain is now the flow to the early run, about 700 s here, with the mutants
+beside it. It was not timed on an idle machine.

@@ -12,7 +12,7 @@ every other cell locked (``eco_legalize``), the wires are taken up as the
 post-route repair and B0 take them up (``eco_route``), the rounds run in
 sessions of their own, and the router's checker then reads the result afresh
 over the whole layout (``check.tcl``), as sign-off's routing check reads it.
-Two threads, on commit after 0a12905 with the change below.
+Two threads, on commit 7b79e12, which makes the change below.
 
 The change: the repair's own session no longer routes. ``eco_route`` takes up
 the wires and names the nets that stay ordinary routes
