@@ -64,7 +64,7 @@ $(BUILD)/place.stamp: flow/place.tcl $(SETTINGS) constraints/func.sdc $(BUILD)/g
 $(BUILD)/reports.stamp: flow/report.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/placed.odb FORCE
 	$(call stamp,openroad -version)
 
-$(BUILD)/cts.stamp: flow/cts.tcl flow/cts_shift.tcl flow/reorder.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc \
+$(BUILD)/cts.stamp: flow/cts.tcl flow/cts_shift.tcl flow/reorder.tcl flow/clock_slew.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc \
   $(BUILD)/placed.odb FORCE
 	$(call stamp,openroad -version)
 
@@ -428,8 +428,8 @@ b0-reports: $(B0_BUILD)/final.odb $(B0_SDC)
 	done
 
 # B0 checks: its limits against the locked A0 limits, and its macros and power grid against the ECO's start
-.PHONY: b0-limits check-b0-limits check-b0-limits-bad check-frozen-layout check-frozen-layout-bad check-b0 \
-  check-data-transition check-data-transition-bad
+.PHONY: b0-limits check-b0-limits check-b0-limits-bad check-frozen-layout check-frozen-layout-bad check-b0
+
 b0-limits:
 	python3 scripts/b0_limits.py
 
@@ -462,29 +462,6 @@ check-frozen-layout-bad: $(B0_START)
 	done
 	@echo "check-frozen-layout-bad: the comparison failed on both, as it must"
 
-# B0's data-net transition on every data net at SS, TT and FF (scripts/data_transition.tcl), since the B0
-# constraints hold only the nets that a clock times to 110 ps. It must fail on A0's final layout, which A0's rules
-# repair to 150 ps only.
-B0_DATA_TRANSITION_PS := 110
-check-data-transition: $$(DB)
-	@for corner in SS TT FF; do \
-	  DB=$(DB) SPEF=$(SPEF) SDC=eco/constraints/func.sdc CORNER=$$corner LIMIT_PS=$(B0_DATA_TRANSITION_PS) \
-	    OUT=$(dir $(DB))reports/data_transition_$$corner.rpt $(OPENROAD) scripts/data_transition.tcl \
-	    | grep -E '^(data_transition|FAIL)' || exit 1; \
-	done
-check-data-transition: DB = $(B0_BUILD)/final.odb
-check-data-transition: SPEF = $(B0_BUILD)/final.spef
-
-check-data-transition-bad: $(BUILD)/final.odb $(BUILD)/final.spef
-	@mkdir -p $(LOGS)
-	@if DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef SDC=eco/constraints/func.sdc CORNER=SS \
-	    LIMIT_PS=$(B0_DATA_TRANSITION_PS) OUT=$(BUILD)/reports/data_transition_bad.rpt $(OPENROAD) \
-	    scripts/data_transition.tcl > $(LOGS)/data_transition_bad.log 2>&1; then \
-	  echo "check-data-transition-bad: the check passed A0's layout at B0's limit"; exit 1; \
-	fi
-	@grep -m 1 '^FAIL data pins over the limit' $(LOGS)/data_transition_bad.log \
-	  || { echo "check-data-transition-bad: the check failed for another reason"; tail -n 3 $(LOGS)/data_transition_bad.log; exit 1; }
-	@echo "check-data-transition-bad: the check failed, as it must"
 
 # B0's own checks, each with its failing input; hold buffers of A0 and B0 together against 10%
 check-b0: $(B0_BUILD)/final.odb
@@ -565,7 +542,7 @@ signoff-a0: $(BUILD)/final.gds $(BUILD)/final.v reports clock-reports
 # B0's own checks run on its final database and netlist: the layout check, hold buffers of A0 and B0 together,
 # the frozen macros and grid, B0's limits against the locked ones, and the four-state and scan-shift simulations
 B0_OWN_CHECKS := check-layout check-hold-buffers check-hold-buffers-bad check-frozen-layout check-frozen-layout-bad \
-  check-b0-limits check-b0-limits-bad check-data-transition check-data-transition-bad sim-xprop sim-scan
+  check-b0-limits check-b0-limits-bad sim-xprop sim-scan
 signoff-b0: $(B0_BUILD)/final.gds $(B0_BUILD)/final.v b0-reports
 	$(call stage_start)
 	@rm -f $(B0_BUILD)/reports/own_checks.txt

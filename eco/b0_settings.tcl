@@ -4,11 +4,9 @@
 # from repair to extraction, as the post-route repair's does.
 set b0_hold_margin_ps 5
 
-# The data-net transition limit of the B0 constraints, which hold the data paths of every clock to it and leave
-# the frozen clock network at A0's 150 ps (eco/constraints/b0_sdc.tcl). The resizer reads only the design's limit,
-# not a clock's data-path limit: on the sixth pass's tree-stage database, repair_design found 3 slew violations
-# under the B0 constraints as written and 76 with this limit on the whole design. So the functional repair session
-# sets it on the whole design; the clock nets are held (b0_hold_clock_tree) and not repaired.
+# The data-net transition limit of the B0 constraints, which hold the whole design to it (eco/constraints/b0_sdc.tcl);
+# the clock network, frozen here, was built to it in A0 (flow/cts.tcl). The clock nets are held
+# (b0_hold_clock_tree) and not repaired.
 set b0_data_transition_ps 110
 
 # Limits of the change

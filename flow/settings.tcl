@@ -126,6 +126,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_leaf_span_um 40
+# Clock nets are mended until their slowest load reads at most this at SS on the placement estimate, which read
+# 94.4 ps on the pin that the fourth pass's routed layout gave 144.2 ps: 65 ps stands for about 100 ps routed,
+# under B0's 110 (flow/clock_slew.tcl)
+set clock_slew_target_ps 65
+set clock_slew_span_um 40
 set cts_setup_margin_ps 10
 # The post-route repair changes a routed block, whose incremental route has not yet ended clean (runs/route_repair.rst),
 # so the margins before routing aim to leave it nothing: every hold slack at least route_hold_margin_ps (5 ps) on

@@ -7,13 +7,13 @@ set in [open $source]
 set text [read $in]
 close $in
 
-# The B0 transition figure is the specification's data-net limit: the data paths of every clock get 110 ps, and
-# the clock network, which B0 freezes, keeps A0's 150 ps on the whole design. OpenSTA holds each pin to the
-# tightest limit that applies to it.
+# The B0 transition figure, 110 ps, is the specification's data-net limit. The sign-off tool's constraint check
+# reads the design-wide limit alone (an SDC with 150 ps on the design and 110 ps on every clock's data paths failed
+# it, "set_max_transition: 0.15 (at most 0.11)", in an early run of the B0 configuration), so 110 ps holds every
+# net, and the clock network that B0 freezes is built to it in A0 (flow/cts.tcl).
 set changes {
   {set_clock_uncertainty -hold 5 [all_clocks]} {set_clock_uncertainty -hold 10 [all_clocks]}
-  {set_max_transition 150 [current_design]}
-  "set_max_transition 150 \[current_design\]\nset_max_transition -data_path 110 \[all_clocks\]"
+  {set_max_transition 150 [current_design]} {set_max_transition 110 [current_design]}
 }
 foreach {old new} $changes {
   set count [llength [regexp -all -inline -indices -- [string map {[ \\[ ] \\] - \\-} $old] $text]]
