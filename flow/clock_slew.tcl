@@ -7,10 +7,12 @@
 # 94.4 ps. So each clock net whose slowest load reads over clock_slew_target_ps at SS on the placement estimate is
 # mended, in passes, by the first of these that applies:
 # - a buffer under the largest clock buffer takes the next size up;
-# - loads spread over more than clock_slew_span_um, and further apart than their centroid lies from the driver, or
-#   four loads or more near the driver, are split in two along the longer side of their spread, and each half gets
-#   a buffer of the driver's size at its centroid, driven by the driver, which stays where it is: the sinks below
-#   gain one level. A first trial copied the driver instead, both copies driven from the net above so
+# - below a clock gate, loads spread over more than clock_slew_span_um, and further apart than their centroid lies
+#   from the driver, or four loads or more near the driver, are split in two along the longer side of their
+#   spread, and each half gets a buffer of the driver's size at its centroid, driven by the driver, which stays
+#   where it is: the sinks below gain one level. The tree above the gates, which the tree builder balanced, gets
+#   no level: a trial that let it take levels clocked the ungated registers 57 ps later on the mean and up to
+#   123 ps later, against 2 ps for the context store's gated entries. A first trial copied the driver instead, both copies driven from the net above so
 #   that the levels stayed, and moved the driver to its half; the nets above the copies, a clock gate's output among
 #   them, then carried the long wire, and on the sixth pass's tree-stage database 90 nets stood over the target
 #   after eight passes where 53 had before, the worst a gate's output at 234 ps;
@@ -53,6 +55,24 @@ proc clock_slew_worst {net} {
     }
   }
   return $worst
+}
+
+# 1 if a clock net lies below a clock gate, through buffers alone
+proc clock_slew_gated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![string match BUF* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
 }
 
 proc clock_slew_next_size {master sizes} {
@@ -127,7 +147,7 @@ proc clock_slew_repair {target_ps span_um passes} {
       if {[set bigger [clock_slew_next_size $master $::clock_buffers]] ne ""} {
         replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$bigger] 0]
         puts [format "clock_slew: %s %s to %s (%.1f ps)" $name $master $bigger $worst]
-      } elseif {[string match BUF* $master] && [llength $loads] >= 2 \
+      } elseif {[string match BUF* $master] && [llength $loads] >= 2 && [clock_slew_gated $net] \
           && (($width + $height > $span_um * $units && $width + $height >= $distance) \
               || ($distance <= $span_um * $units / 2 && [llength $loads] >= 4))} {
         set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
