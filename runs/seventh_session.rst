@@ -1,0 +1,120 @@
+Seventh session: trials on the sixth pass's databases
+=====================================================
+
+This session's machine ran as slowly as the sixth pass's: synthesis of a
+clean ``make -j2 signoff THREADS=12 SIGNOFF_FLAGS=--record`` of commit b2750c9
+took 2.6 min (1.3 min in the fifth pass, 2.3 min in the sixth). At that speed
+A0 alone takes about 7 h, more than a session can give a run that must land,
+so that pass was stopped in global placement, and the session worked on the
+sixth pass's databases (commit e56a1d8, whose stages up to the global route
+are the same as the current flow's) instead. Nothing here is a clean pass.
+
+B0 constraints in an early sign-off run
+---------------------------------------
+
+``signoff run signoff/edec_b0.toml --early`` on the sixth pass's placed
+database (``global.odb``), B0 constraints with ``set_max_transition 150
+[current_design]`` and ``set_max_transition -data_path 110 [all_clocks]``::
+
+    PASS  placement    2 of 2 items passed, 28 s
+    PASS  exceptions   3 of 3 items passed, 174 s
+    PASS  constrained  19 of 19 items passed, 175 s
+    FAIL  sdc          21 of 23 items passed, 176 s
+            fail limits/func: set_max_transition: 0.15 (at most 0.11)
+            fail limits/scan_shift: set_max_transition: 0.15 (at most 0.11)
+
+Sign-off's constraint check reads the design-wide limit alone, so from commit
+58dddb4 the B0 constraints set ``set_max_transition 110 [current_design]``
+(``eco/constraints/b0_sdc.tcl``). The own check ``check-data-transition``,
+which held the nets that no clock times to 110 ps while the constraints held
+only the clocks' data paths to it, now does what sign-off's electrical check
+does, and was taken out with its script.
+
+Clock nets at B0's limit
+------------------------
+
+With 110 ps on the whole design, the clock tree that B0 freezes must meet it
+too. A probe read the sixth pass's global-route database with the flow's
+estimate (``global_route``, then ``estimate_parasitics -global_routing``) and
+``set_max_transition 110``: 460 pins over 110 ps at SS, 33 of them clock pins,
+the worst::
+
+    clkbuf_2_0_0_u_ctx.slot[0].entry[13].gate.gclk/A   167.87
+    clkbuf_2_1_0_u_ctx.slot[0].entry[13].gate.gclk/A   167.18
+    clkbuf_split_106/A                                 163.66
+    clkbuf_split_459/A                                 154.16
+
+All are loads of the first buffer below a clock gate of the context store
+(``clknet_0_u_ctx.slot[0].entry[13].gate.gclk``, a BUFx12f with nine loads
+over 109 x 23 um, 29.8 fF of wire on the placement estimate), of the delay
+chain that clocks the macros early, or of the clock port's wire. The fourth
+pass's routed layout gave the first pin 144.2 ps; the placement estimate with
+M5's resistance gives it 94.4 ps.
+
+``flow/clock_slew.tcl`` (from 58dddb4, in ``flow/cts.tcl`` after the macro
+drivers and the fabric delay) mends each clock net whose slowest load reads
+over 65 ps at SS on the placement estimate: a buffer under BUFx12f takes the
+next size; spread loads get a level of two buffers at the centroids of their
+halves; loads far from their driver have the driver moved halfway to them; a
+port's buffers move halfway to its pin. Four trials on the sixth pass's
+tree-stage database (``cts.odb``; probes in ``/tmp``, not kept), judged on the
+placement estimate and, where the item says so, on the global-route estimate:
+
+* Copies of the driver on the net above, so that no sink gains a level: the
+  nets above the copies, a clock gate's output among them, then carried the
+  long wires, and after eight passes 90 nets stood over 65 ps against 53
+  before; a gate's output read 234 ps.
+* Two buffers below the driver, with the database edited through odb alone:
+  the new buffers of a pass had no arrival and their loads kept the slews of
+  before, so the count rose pass by pass (53, 87, 156). The timing graph is
+  now built again after each pass (``sta::network_changed``), and since that
+  drops the clocks' hold on their pins, ``flow/cts.tcl`` reads its
+  constraints again after the repair.
+* Levels anywhere in the tree: 52 nets over 65 ps in the first pass, 2 in the
+  second (the macros' delay chain, whose buffers then moved 47 and 36 um
+  towards their loads), none in the third. On the global-route estimate one
+  clock net stood over 95 ps, ``delaynet_44_core_clk`` at 119.1 ps, against
+  21 over 95 ps and 8 over 110 ps before. But the tree stage run with it
+  (from the sixth pass's placed database, 3 threads) read setup -260.7 ps and
+  hold -203.5 ps before its repair, against -138.0 and -80.8 ps in the sixth
+  pass, and a probe of the clock arrivals at the registers found why: the
+  ungated registers were clocked 57 ps later on the mean and up to 123 ps
+  later, since levels had gone into the balanced tree above the gates, while
+  the context store's gated entries moved 2 ps. That run was stopped.
+* Levels below clock gates only (commit 4a9d6da), the tree above them taking
+  sizes and moves alone: 52 nets over 65 ps in the first pass and none in
+  the second; the mean clock arrival moved by 0 to 9 ps by group of
+  registers (context store slots +8.9, resident entries +1.7, the rest +7.2)
+  and the latest arrival by 14 ps.
+
+The tree stage with the last version, from the sixth pass's placed database,
+is recorded below as far as it ran.
+
+Global-route layer adjustments
+------------------------------
+
+The sixth pass's global route used M2 to M4 heavily and M7 hardly at all
+(usage 58.1, 50.1, 38.5, 16.2, 15.1 and 0.4% on M2 to M7), and most of the
+router's violations after its first pass lay on M2 to M4. A trial from the
+sixth pass's tree-stage database ran ``flow/global_route.tcl`` and
+``flow/detail_route.tcl`` (12 threads) with ``M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6
+0.15 M7 0.1`` in place of ``M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15``:
+
+============================  ========================  ========================
+figure                        sixth pass                trial
+============================  ========================  ========================
+demand on M2, M3, M4          187.6k, 243.9k, 193.7k    133.4k, 185.7k, 178.2k
+demand on M5, M6, M7          82.3k, 62.6k, 1.8k        149.1k, 139.8k, 12.6k
+wire length                   558,327 um                574,713 um
+setup after the repair        -7.01 ps                  +0.42 ps
+setup at the stage's end      -15.49 ps                 -56.28 ps
+hold buffers                  275 + 10                  444 + 10
+router pass 0                 61.5 min, 21,978 left     61.6 min, 17,753 left
+router pass 1                 82.5 min, 3,184 left      49.0 min, 1,719 left
+============================  ========================  ========================
+
+The stage's last global route, after its hold repair and legalization,
+moved the trial's setup estimate from +0.42 to -56.28 ps (the worst path,
+``u_seq.next1[196]`` to ``u_ctx.model_q[20]``, runs through six placement
+buffers and a 14 fF net); the sixth pass's moved from -7.01 to -15.49 ps.
+The flow keeps its adjustments until the routed trial's timing is read.

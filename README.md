@@ -54,17 +54,49 @@ has reached a sign-off run yet:
   guides. This was tried on synthetic wires and with a stand-in round script
   only; no router has run it.
 
-The sixth full pass, one `make signoff THREADS=12 SIGNOFF_FLAGS=--record` from
-a clean checkout of e56a1d8, was started to judge the first change. The
-session's machine ran about half as fast as the fifth pass's: global placement
-took 19.6 min against 11.7, and the router's first pass 61.5 min and 11 h
-15 min of processor time against 29.4 min and 5 h 38 min. The detailed route
-was in its fourth pass (2,344 violations after the third, as in the fifth
-pass) when the session had to land, so the pass has no
-repair, fill or sign-off (`runs/sixth_pass.rst`). At the fifth pass's speed
-the whole `make signoff` of A0 would take about 4 h (its stages to the end of
-the detailed route took 193 min, and fill, reports, own checks and sign-off
-took 36 min in the fourth pass); on the sixth pass's machine about 7 h.
+The sixth full pass (commit e56a1d8) reached only the detailed route: its
+session's machine ran about half as fast as the fifth pass's (global placement
+19.6 min against 11.7; the router's first pass 61.5 min and 11 h 15 min of
+processor time against 29.4 min and 5 h 38 min), so the pass has no repair,
+fill or sign-off (`runs/sixth_pass.rst`). The next session's machine was as
+slow (synthesis 2.6 min against 1.3), so a seventh clean pass, about 7 h for
+A0 there, was stopped after synthesis and the session went to the work
+below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
+
+* B0's constraints. An early run of the B0 configuration
+  (`signoff run signoff/edec_b0.toml --early`) failed the `-data_path` form
+  of the B0 transition limit: sign-off's constraint check reads the
+  design-wide limit alone (`set_max_transition: 0.15 (at most 0.11)`). From
+  commit 58dddb4 the B0 constraints hold the whole design to 110 ps, and the
+  own check `check-data-transition`, which that form needed, is gone, since
+  sign-off's electrical check now holds every net to it.
+* A0's clock tree, which B0 freezes, must then meet 110 ps at SS on every
+  clock pin. On the sixth pass's global-route estimate 33 clock pins stood
+  over it (the worst 167.9 ps, on the first buffers below the context
+  store's clock gates, whose registers spread over 109 um; 144.2 ps on the
+  fourth pass's routed layout). The tree stage now mends clock nets to 65 ps
+  at SS on the placement estimate (`flow/clock_slew.tcl`): upsizing, a level
+  of two buffers for spread loads below a clock gate, and moves towards far
+  loads. On the sixth pass's tree-stage database it took 52 nets over 65 ps
+  to none in two passes, and moved the mean clock arrival of each group of
+  registers by 0 to 9 ps (commit 4a9d6da; an earlier version that also put
+  levels into the balanced tree above the gates moved it by up to 57 ps, and
+  its tree stage was stopped). The tree stage with it was started on the
+  sixth pass's placed database; its figures are in the record as far as
+  they got.
+* The incremental route's first round now runs in a session of its own,
+  like the zone rounds, so a `DRT-1231` in it costs no repair work. A probe on
+  a small routed layout (`tests/probes/eco_route`) ran the route with the
+  router: with every wire held, a fresh check found nine corner-spacing
+  markers that the router had not reported (the fourth pass's fault in
+  small); with the zone of 0.2 um it found none (`runs/eco_route_probe.rst`).
+* CI places without the timing-driven mode, in its own build folder, and
+  passed in 11 min 40 s at `nice` 19 on a busy machine (`runs/ci_time.rst`).
+* A trial of global-route layer adjustments that push wires from M2 to M4 up
+  to M5 to M7 (`M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1`) left 17,753
+  violations after the router's first pass against 21,978, in the same
+  61.6 min, but its global-route setup estimate was -56.3 ps against
+  -15.5 ps; the flow keeps its adjustments.
 
 The fifth full pass (commit df144f8) tried the router's own incremental mode
 with no wire held (`ECO_HOLD=0`): its first two passes each visited the whole
@@ -89,14 +121,10 @@ stopped in its route, so B0 has no database and no sign-off run.
 
 The specification gives B0's 110 ps for data nets, and run 4's worst
 transition, 144.2 ps at SS, is on a clock buffer's input of the tree that B0
-freezes. From commit 3a7e1f1 the B0 constraints hold the data paths of every
-clock to 110 ps (`set_max_transition -data_path`) and leave the clock network
-at A0's 150 ps. Two things follow, each handled in the project: the resizer
-reads only the design's limit, so B0's functional repair sets 110 ps on the
-whole design with the clock nets held; and a net that no clock times, such as
-`test_mode`, is held to 150 ps only by the constraints, so the own check
-`check-data-transition` holds every data net to 110 ps at SS, TT and FF. Whether
-sign-off's constraint check accepts the data-path form has not been run.
+freezes. Commit 3a7e1f1 held only the data paths of every clock to 110 ps
+(`set_max_transition -data_path`); sign-off's constraint check does not accept
+that form (above), so from 58dddb4 B0 holds the whole design to 110 ps and
+A0's tree is built to it.
 
 `make signoff` now runs both revisions: A0, and the B0 change on A0's final
 database with its own checks and its sign-off run, which with `make -j2` runs
@@ -182,7 +210,6 @@ hold-buffer check at 3,423 buffers (3.00%: macro inputs 675, scan inputs
 | `make check-hold-buffers` (count and area share by endpoint class, limit 10%) and `-bad` (every hold buffer at BUFx12f) | 3,292 buffers, 2.89%, on the final database, and 2,744 (2.43%) on the tree's (`runs/third_pass.rst`); the bad input fails at over 16% |
 | `make clock-reports` | skew of all core registers and macros 192.6 ps at SS (macros clocked early by design), 83.6 ps at the reconstruction outputs (the sign-off check, from the mean, passes) |
 | `make check-b0`, `check-b0-limits` (B0's frozen macros and grid, and its limits file against the locked one) | the bad inputs fail, as they must; the checks wait for a B0 database |
-| `make check-data-transition` (B0's 110 ps on every data net) and `-bad` (A0's final layout) | not yet run on a layout; a copy that reads placement estimates failed, as it must, on the sixth pass's tree-stage database (370 data pins over 110 ps at SS) |
 
 ### Hand-off views
 
@@ -262,19 +289,18 @@ files are read where they lie.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (15.6 minutes on four processors, `runs/ci_time.rst`) |
+| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (global placement without its timing-driven mode, in `build/ci`; 11 min 40 s at `nice` 19 on a busy machine, `runs/ci_time.rst`) |
 | `make signoff` | both revisions (with `-j2`, A0's own checks and sign-off run beside the B0 change): `signoff-a0`, and the B0 change on A0's final database (`make b0`), B0's own checks on its final database and netlist (`build/edec_b0/reports/own_checks.txt`) and its whole sign-off run into `build/signoff/edec_b0`; it fails at the end if any own check failed |
 | `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
-| `ECO_ZONE_UM=0.2` | the zone of the incremental route (the default): nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`, up to four, each a session of its own, until one leaves no violation; a round that stops with `DRT-1231` has the next lay that pin's net afresh); 0 holds every other wire |
+| `ECO_ZONE_UM=0.2` | the zone of the incremental route (the default): nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
 | `make release` | `signoff run --release` on both revisions' databases, into `build/signoff/edec_release` and `build/signoff/edec_b0_release`; for a commit whose `make signoff` gave SIGNOFF PASS at both |
 | `make b0` | the B0 change on the final A0 database (`eco/`): database, DEF, netlists, SPEF and GDS in `build/edec_b0`, timing in B0's constraints before and after it, and B0's own checks |
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
-| `make check-data-transition` | B0's 110 ps on every data net of B0's final layout at SS, TT and FF (`scripts/data_transition.tcl`); `-bad` must see it fail on A0's final layout |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
 | `make picture` | the layout pictures in `doc/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
