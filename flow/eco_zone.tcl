@@ -32,9 +32,9 @@ for {set round $first} {$round < $first + $eco_zone_rounds} {incr round} {
   foreach line [split $text \n] {
     if {[regexp "^$prefix:|DRT-0199|ERROR|Error" $line]} { puts $line }
   }
-  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    string map {\\[ [ \\] ]} $pin
-  }]
+  # The names stay as the router prints them, which is how the database holds them (u_ctx.resident\[2138\]/SE):
+  # taken out of their escapes, the next round's lookup found no such pin
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] { set pin }]
   if {$failed || ![file exists $left_file]} {
     if {![llength $pins]} {
       puts "$prefix: round $round ($step) stopped: $message"

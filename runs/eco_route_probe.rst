@@ -58,3 +58,20 @@ What this does not show: gcd is small enough that the zone takes most of its
 nets, so it says nothing of the route's time on edec, where the zone is a small
 part of 61,000 nets; nor does it show that edec's routed layout routes clean,
 which only a sign-off run on it can show. A real ``DRT-1231`` was not met.
+
+A real ``DRT-1231`` on edec
+---------------------------
+
+The post-route repair on the layer-adjustment trial's routed layout
+(``runs/seventh_session.rst``) met one in the first round's third router pass,
+on a pin that the repair had not touched::
+
+    [ERROR DRT-1231] Pin u_ctx.resident\[2138\]/SE does not have access point
+    route_repair: round 1 (first) stopped with DRT-1231 at u_ctx.resident[2138]/SE; the next round repeats it and lays their nets afresh
+    Error: eco_round.tcl, 54 route_repair: pin u_ctx.resident[2138]/SE not found
+
+``eco_zone.tcl`` had taken the router's escapes out of the name, and the
+database holds the name with them, so the next round found no such pin and
+stopped. The stand-in above used a pin without brackets and could not show
+this. The name now stays as the router prints it; ``findITerm`` on
+``u_ctx.resident\[2138\]/SE`` finds the pin in the repaired database.
