@@ -12,12 +12,17 @@
 #   spread, and each half gets a buffer of the driver's size at its centroid, driven by the driver, which stays
 #   where it is: the sinks below gain one level. The tree above the gates, which the tree builder balanced, gets
 #   no level: a trial that let it take levels clocked the ungated registers 57 ps later on the mean and up to
-#   123 ps later, against 2 ps for the context store's gated entries. A first trial copied the driver instead, both copies driven from the net above so
-#   that the levels stayed, and moved the driver to its half; the nets above the copies, a clock gate's output among
-#   them, then carried the long wire, and on the sixth pass's tree-stage database 90 nets stood over the target
-#   after eight passes where 53 had before, the worst a gate's output at 234 ps;
-# - loads that lie together further than half that span from their driver have the driver moved halfway towards
-#   them, which shares the distance with the net above;
+#   123 ps later, against 2 ps for the context store's gated entries. A first trial copied the driver instead,
+#   both copies driven from the net above so that the levels stayed, and moved the driver to its half; the nets
+#   above the copies, a clock gate's output among them, then carried the long wire, and on the sixth pass's
+#   tree-stage database 90 nets stood over the target after eight passes where 53 had before, the worst a gate's
+#   output at 234 ps;
+# - below a clock gate, loads that lie together further than half that span from their driver have the driver
+#   moved halfway towards them, which shares the distance with the net above;
+# - above the gates a net takes sizes alone: moving the tree's delay buffers there (delaybuf_44 to 46, by 32 to
+#   47 um, towards the macros' leaf drivers) clocked their branch of 3,577 registers 13 ps later on the placement
+#   estimate and a critical path's launch 30 ps later on the global route's, and moving the macros' leaf drivers
+#   instead left their own nets to the macros at up to 122 ps;
 # - on a net driven from a clock port, the buffers that it drives move halfway towards the port's pin, since the
 #   wire from the pin is driven by the port's own driver.
 # A net that nothing mends is reported. The caller legalizes. Returns the count of changes.
@@ -172,6 +177,9 @@ proc clock_slew_repair {target_ps span_um passes} {
         }
         puts [format "clock_slew: %s gets a level, %s over %.0f x %.0f um (%.1f ps)" $name [join $names " and "] \
           [expr {double($width) / $units}] [expr {double($height) / $units}] $worst]
+      } elseif {![clock_slew_gated $net]} {
+        puts [format "clock_slew: %s (%s), above the gates, left at %.1f ps" [$net getName] $master $worst]
+        continue
       } elseif {[string match BUF* $master] && $distance > $span_um * $units / 2} {
         set x [expr {round(($x0 + $cx) / 2)}]
         set y [expr {round(($y0 + $cy) / 2)}]

@@ -148,8 +148,12 @@ set slew_margin_pct 20
 set cap_margin_pct 10
 
 # Routing and fill
-# Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3
-set route_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+# Capacity held back for pin access, by layer: most of the first pass's routing violations were on M2 and M3. The
+# sixth pass's route used M2 to M4 for 80% of its demand and M7 for 0.2% (adjustments M2 0.5, M3 0.4, M4 0.2, M5 0.2,
+# M6 0.15, M7 0.15), and its detailed route took five hours on that session's machine. With M2 to M4 held back
+# further the demand moved up to M5 to M7, and on the same machine the detailed route ended clean in 157 min,
+# its passes 61.6, 49.0 and 29.5 min against 61.5, 82.5 and 64.7 (runs/seventh_session.rst).
+set route_adjustments {M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1}
 set route_setup_margin_ps 5
 set route_threads 12
 # The post-route repair's nets that a buffer splits keep their old parasitics until the next extraction, which
