@@ -37,7 +37,8 @@ if {$::env(STEP) eq "check"} {
   # Nets of pins at which an earlier session's router stopped with DRT-1231 are laid afresh (eco_zone.tcl)
   if {[info exists ::env(ECO_DROP_PINS)] && $::env(ECO_DROP_PINS) ne ""} {
     set nets {}
-    foreach name $::env(ECO_DROP_PINS) {
+    # Split on blanks, not read as a Tcl list, which would take the escapes out of u_ctx.resident\[2138\]/SE
+    foreach name [regexp -all -inline {\S+} $::env(ECO_DROP_PINS)] {
       set iterm [[ord::get_db_block] findITerm $name]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "$prefix: pin $name not found" }
       lappend nets [$iterm getNet]

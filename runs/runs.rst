@@ -50,6 +50,11 @@ pass-6      commit e56a1d8, clean             tree       +5.7      --           
 pass-6      same                              groute     -15.5     --           --        0         --      --
 pass-6      same                              droute     --        --           --        --        2,344   --
 b0-trial    repair-p3b final database         B0 repair  +1.6      --           -2.2      --        --      --
+adj-1       pass-6 tree db, 0428e58 layers    groute     -56.3     --           --        0         --      --
+adj-1       same                              droute     --        --           --        --        0       --
+adj-1       same                              repair     +2.1      --           -11.2     --        --      --
+tree-7      pass-6 placed database, 4a9d6da   tree       +1.6      --           -95.0     --        --      --
+tree-7      same                              groute     -44.3     --           --        0         --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
@@ -59,6 +64,7 @@ its bench runs before and after), ``mutant_survivors.rst`` (mutants),
 (pass-2), ``route_repair.rst`` (repair-7 and the trials before it),
 ``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),
 ``fourth_pass.rst`` (pass-4), ``route_repair.rst`` (repair-p4), ``fifth_pass.rst`` (pass-5, stopped in the repair with ``DRT-1231``), ``sixth_pass.rst`` (pass-6, stopped in the
-detailed route by the session's end; its DRC figure is the router's count after its third pass), ``b0_eco.rst`` (b0-trial), ``ci_time.rst`` (the time of ``make
+detailed route by the session's end; its DRC figure is the router's count after its third pass), ``b0_eco.rst`` (b0-trial), ``seventh_session.rst`` (adj-1, whose repair row gives the
+shift mode's hold at FF; tree-7), ``eco_route_probe.rst`` (the incremental route on a small layout), ``ci_time.rst`` (the time of ``make
 ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run on the second pass, as ``signoff run --record`` wrote them.

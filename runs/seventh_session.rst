@@ -82,13 +82,30 @@ placement estimate and, where the item says so, on the global-route estimate:
   later, since levels had gone into the balanced tree above the gates, while
   the context store's gated entries moved 2 ps. That run was stopped.
 * Levels below clock gates only (commit 4a9d6da), the tree above them taking
-  sizes and moves alone: 52 nets over 65 ps in the first pass and none in
-  the second; the mean clock arrival moved by 0 to 9 ps by group of
-  registers (context store slots +8.9, resident entries +1.7, the rest +7.2)
-  and the latest arrival by 14 ps.
-
-The tree stage with the last version, from the sixth pass's placed database,
-is recorded below as far as it ran.
+  sizes and moves: 52 nets over 65 ps in the first pass and none in the
+  second; the mean clock arrival moved by 0 to 9 ps by group of registers.
+  Its tree stage from the sixth pass's placed database (3 threads) read
+  setup -152.2 ps and hold -95.0 ps before repair (sixth pass: -138.0 and
+  -80.8), and +1.55 and +12.01 ps after it with 2,753 hold buffers (sixth
+  pass: +5.65, +12.01, 2,382); shift mode at FF -28.3 ps before repair and
+  +12.0 after with 378 buffers (sixth: -19.5, 411). Its global route ended at
+  setup -44.29 ps (sixth: -15.49), with 447 + 44 hold buffers (275 + 10).
+  The worst path's launch, ``model_qlps[1]/CLK``, was clocked 29.7 ps later
+  than in the sixth pass: the repair had moved the tree's delay buffers
+  ``delaybuf_44`` to ``46`` 32 to 47 um towards the macros' leaf drivers,
+  which lengthened the nets between them.
+* Above the gates, the macros' leaf drivers moved instead of the delay
+  buffers: the tree was left as built (``model_qlps[1]`` 7 ps earlier), but
+  the macros' own clock nets then read up to 122 ps on the placement
+  estimate.
+* The version committed: above the gates, sizes alone. The mean arrival of
+  the ungated registers moved by 0.9 ps, ``model_qlps[1]/CLK`` not at all,
+  the context store's slots by 8.8 ps (their new level). On the global-route
+  estimate two clock nets stayed over 110 ps at SS: ``clk`` from its port to
+  the root buffers (118.3 ps) and ``delaynet_44_core_clk`` to three macros'
+  leaf drivers (117.3 ps); the next is a gated net at 91.5 ps. The fourth
+  pass's routed layout read 0.86 of the global-route estimate on the worst
+  pin, so both may pass routed, but neither was routed here. They are open.
 
 Global-route layer adjustments
 ------------------------------
@@ -111,10 +128,48 @@ setup at the stage's end      -15.49 ps                 -56.28 ps
 hold buffers                  275 + 10                  444 + 10
 router pass 0                 61.5 min, 21,978 left     61.6 min, 17,753 left
 router pass 1                 82.5 min, 3,184 left      49.0 min, 1,719 left
+router pass 2                 64.7 min, 2,344 left      29.5 min, 829 left
+whole detailed route          stopped after 4 h         156.6 min, 0 left
 ============================  ========================  ========================
 
 The stage's last global route, after its hold repair and legalization,
 moved the trial's setup estimate from +0.42 to -56.28 ps (the worst path,
 ``u_seq.next1[196]`` to ``u_ctx.model_q[20]``, runs through six placement
 buffers and a 14 fF net); the sixth pass's moved from -7.01 to -15.49 ps.
-The flow keeps its adjustments until the routed trial's timing is read.
+The trial's detailed route ended clean after seven passes (61.6, 49.0, 29.5
+and 14.5 min, then four short ones: 8, 4, 1 and 0 violations), 156.6 min and
+28 h 12 min of processor time, where the sixth pass's was in its fourth pass
+after 209 min. On the trial's extraction the post-route repair (its own
+scripts, run by hand in the Makefile's order) read::
+
+    route_repair_shift: FF before repair
+    worst slack min -11.21
+    [INFO RSZ-0032] Inserted 77 hold buffers.
+    route_repair_shift: FF after repair
+    worst slack min 5.02
+    route_repair_shift: TT before repair
+    worst slack min 11.24
+    route_repair: before repair
+    worst slack max -26.54
+    worst slack min 4.81
+    [INFO RSZ-0051] Resized 4 instances: 2 up, 0 up match, 0 down, 2 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    route_repair: after repair
+    worst slack max 2.11
+    worst slack min 5.14
+    route_repair: 83 cells added, resized or moved, 173 nets changed, 174 nets beside them, 184 wires taken off, 8885 nets within 0.2 um of them left ordinary routes
+
+So the extraction gave back 30 ps of the global route's -56.28 ps, and the
+rest took four resized cells. The flow takes these adjustments from commit
+0428e58, with a setup repair by sizing alone on the repaired
+netlist's route at the end of the global-route stage
+(``flow/global_route.tcl``), aimed at the step from +0.42 to -56.28 ps above.
+
+The incremental route of those 83 cells: the first round routed 341 nets
+among 8,885 left ordinary routes, against 52,913 held (passes of about 8 to
+9 min on 8 threads; 1,719 and then 926 violations), and stopped in its third
+pass with ``DRT-1231`` at ``u_ctx.resident\[2138\]/SE``, a pin that the repair
+had not touched. The next round could not find the pin by its unescaped
+name, which commit 5b2eaf5 mends (``runs/eco_route_probe.rst``). The rounds
+were started again; their outcome is below if it came before the session
+landed.

@@ -60,7 +60,7 @@ session's machine ran about half as fast as the fifth pass's (global placement
 processor time against 29.4 min and 5 h 38 min), so the pass has no repair,
 fill or sign-off (`runs/sixth_pass.rst`). The next session's machine was as
 slow (synthesis 2.6 min against 1.3), so a seventh clean pass, about 7 h for
-A0 there, was stopped after synthesis and the session went to the work
+A0 there, was stopped in global placement and the session went to the work
 below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
 
 * B0's constraints. An early run of the B0 configuration
@@ -75,15 +75,15 @@ below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
   over it (the worst 167.9 ps, on the first buffers below the context
   store's clock gates, whose registers spread over 109 um; 144.2 ps on the
   fourth pass's routed layout). The tree stage now mends clock nets to 65 ps
-  at SS on the placement estimate (`flow/clock_slew.tcl`): upsizing, a level
-  of two buffers for spread loads below a clock gate, and moves towards far
-  loads. On the sixth pass's tree-stage database it took 52 nets over 65 ps
-  to none in two passes, and moved the mean clock arrival of each group of
-  registers by 0 to 9 ps (commit 4a9d6da; an earlier version that also put
-  levels into the balanced tree above the gates moved it by up to 57 ps, and
-  its tree stage was stopped). The tree stage with it was started on the
-  sixth pass's placed database; its figures are in the record as far as
-  they got.
+  at SS on the placement estimate (`flow/clock_slew.tcl`): sizes, and below
+  the clock gates a level of two buffers for spread loads and moves towards
+  far loads; the balanced tree above the gates takes sizes alone, since
+  levels or moves there clocked a critical path's launch up to 30 ps later.
+  On the sixth pass's tree-stage database this left the ungated registers'
+  mean arrival within 1 ps and gave the context store's slots 8.8 ps (their
+  new level); on the global-route estimate two clock nets stayed over 110 ps
+  at SS, the `clk` port's wire to the root buffers (118.3 ps) and the macros'
+  delay-chain net `delaynet_44_core_clk` (117.3 ps). They are open for B0.
 * The incremental route's first round now runs in a session of its own,
   like the zone rounds, so a `DRT-1231` in it costs no repair work. A probe on
   a small routed layout (`tests/probes/eco_route`) ran the route with the
@@ -92,11 +92,20 @@ below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
   small); with the zone of 0.2 um it found none (`runs/eco_route_probe.rst`).
 * CI places without the timing-driven mode, in its own build folder, and
   passed in 11 min 40 s at `nice` 19 on a busy machine (`runs/ci_time.rst`).
-* A trial of global-route layer adjustments that push wires from M2 to M4 up
-  to M5 to M7 (`M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1`) left 17,753
-  violations after the router's first pass against 21,978, in the same
-  61.6 min, but its global-route setup estimate was -56.3 ps against
-  -15.5 ps; the flow keeps its adjustments.
+* Global-route layer adjustments that push wires from M2 to M4 up to M5 to
+  M7 (`M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1`, from commit 0428e58):
+  on the sixth pass's tree-stage database the detailed route ended clean in
+  156.6 min on this slow machine, where the sixth pass's had run four hours
+  without ending (passes of 61.6, 49.0 and 29.5 min against 61.5, 82.5 and
+  64.7). Its global route's setup estimate ended at -56.28 ps (sixth pass
+  -15.49), the extraction read -26.54 ps, and the post-route repair took it
+  to +2.11 ps with four resized cells, besides 77 shift-mode hold buffers at
+  FF. The global-route stage now ends with a setup repair by sizing alone.
+* The incremental route then met a real `DRT-1231` in its first round, on a
+  scan-enable pin that the repair had not touched; the next round could not
+  find the pin by its unescaped name (mended in commit 5b2eaf5). The rounds
+  were started again at the session's end; `runs/seventh_session.rst` gives
+  how far they got.
 
 The fifth full pass (commit df144f8) tried the router's own incremental mode
 with no wire held (`ECO_HOLD=0`): its first two passes each visited the whole
