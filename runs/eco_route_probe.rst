@@ -74,4 +74,7 @@ on a pin that the repair had not touched::
 database holds the name with them, so the next round found no such pin and
 stopped. The stand-in above used a pin without brackets and could not show
 this. The name now stays as the router prints it; ``findITerm`` on
-``u_ctx.resident\[2138\]/SE`` finds the pin in the repaired database.
+``u_ctx.resident\[2138\]/SE`` finds the pin in the repaired database. The
+next attempt then failed the same way in ``eco_round.tcl``, which read the
+names from the environment as a Tcl list and so took the escapes out again;
+it now splits them on blanks (commit eab71ba).

@@ -170,6 +170,9 @@ among 8,885 left ordinary routes, against 52,913 held (passes of about 8 to
 9 min on 8 threads; 1,719 and then 926 violations), and stopped in its third
 pass with ``DRT-1231`` at ``u_ctx.resident\[2138\]/SE``, a pin that the repair
 had not touched. The next round could not find the pin by its unescaped
-name, which commit 5b2eaf5 mends (``runs/eco_route_probe.rst``). The rounds
-were started again; their outcome is below if it came before the session
-landed.
+name. Commit 5b2eaf5 kept the escapes in ``eco_zone.tcl``, and the rounds,
+started again, met the same ``DRT-1231`` at the same point (the route
+repeats exactly); the next round again found no pin, since ``eco_round.tcl``
+read the names as a Tcl list, which takes the escapes out too. Commit eab71ba
+splits them on blanks. The rounds were started a third time; their outcome
+is below if it came before the session landed.
