@@ -78,3 +78,12 @@ this. The name now stays as the router prints it; ``findITerm`` on
 next attempt then failed the same way in ``eco_round.tcl``, which read the
 names from the environment as a Tcl list and so took the escapes out again;
 it now splits them on blanks (commit eab71ba).
+
+The stand-in was run again on commit eab71ba with a pin whose name holds the
+router's escapes, ``ctrl.state.out\[0\]$_DFF_P_/D``::
+
+    probe: round 1 (first) stopped with DRT-1231 at ctrl.state.out\[0\]$_DFF_P_/D; the next round repeats it and lays their nets afresh
+    probe: round 2 takes up the wires of 1 nets at pins without access
+    probe: round 2 routes 30 nets among 324 routed nets, against 80 held
+    probe: round 3 checks 30 routed nets and 335 nets within 0.2 um of them as ordinary routes
+    probe: 3 rounds, 0 left
