@@ -311,6 +311,7 @@ files are read where they lie.
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
+| `tests/probes/eco_route/run.sh WORK [ZONE_UM]` | the incremental-route probe: a small routed layout (gcd, built by OpenROAD-flow-scripts' own make in `WORK`), five buffers added and routed by the project's incremental route, and the router's checker over the result in a fresh session; `ZONE_UM` 0 must leave markers (`runs/eco_route_probe.rst`) |
 | `make picture` | the layout pictures in `doc/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
