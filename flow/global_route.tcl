@@ -32,23 +32,6 @@ unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks fabric_c
 repair_timing -hold -hold_margin $shift_hold_margin_ps -max_buffer_percent 20
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
-
-# Setup on the route of the repaired netlist, by sizing alone
-# The hold buffers and their legalization move wires, and a new route then finds other paths for them: with the
-# adjustments that lift wires to M5 to M7, the setup estimate went from +0.42 ps after the repair above to
-# -56.28 ps on this route (runs/seventh_session.rst). Cells are only resized here, no buffer is added or taken out
-# (the hold buffers stay), hold is repaired again, and a last route follows their legalization.
-estimate_parasitics -global_routing
-puts "groute: setup on the repaired netlist's route"
-report_worst_slack -max
-repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100 -max_passes $repair_passes \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning
-# Faster cells shorten hold paths too: on the trial this sizing (798 cells, 642 of them to a faster threshold) took
-# setup from -56.3 to -31.6 ps and left hold at -24.9 ps after the last route, so hold is repaired again, in both
-# modes as above (the hold exceptions between the clocks stay unset)
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_final.rpt -verbose
 check_placement -verbose
 global_connect
 

@@ -161,9 +161,17 @@ scripts, run by hand in the Makefile's order) read::
 
 So the extraction gave back 30 ps of the global route's -56.28 ps, and the
 rest took four resized cells. The flow takes these adjustments from commit
-0428e58, with a setup repair by sizing alone on the repaired
-netlist's route at the end of the global-route stage
-(``flow/global_route.tcl``), aimed at the step from +0.42 to -56.28 ps above.
+0428e58.
+
+That commit also ended the global-route stage with a setup repair by sizing
+alone on the repaired netlist's route, aimed at the step from +0.42 to
+-56.28 ps above. Run once on the sixth pass's tree-stage database (3 threads),
+it resized 798 cells, 642 of them to a faster threshold, and took setup to
+-31.6 ps, but hold read -24.9 ps after the last route; with a hold repair
+after it (eab71ba) that repair inserted 684 hold buffers more, against the
+454 of the stage before it. Since the post-route repair had mended the
+routed layout's -26.5 ps with four resized cells, the stage's last repair
+was taken out again, and the stage is as it was before 0428e58.
 
 The incremental route of those 83 cells: the first round routed 341 nets
 among 8,885 left ordinary routes, against 52,913 held (passes of about 8 to

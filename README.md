@@ -100,7 +100,9 @@ below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
   64.7). Its global route's setup estimate ended at -56.28 ps (sixth pass
   -15.49), the extraction read -26.54 ps, and the post-route repair took it
   to +2.11 ps with four resized cells, besides 77 shift-mode hold buffers at
-  FF. The global-route stage now ends with a setup repair by sizing alone.
+  FF. A setup repair by sizing alone at the end of the global-route stage
+  was tried and taken out again: it took the estimate to -31.6 ps but cost
+  684 hold buffers more.
 * The incremental route then met a real `DRT-1231` in its first round, on a
   scan-enable pin that the repair had not touched; the next round could not
   find the pin by its unescaped name (mended in commit 5b2eaf5). The rounds
