@@ -109,3 +109,7 @@ function checks took design 16 s, bench 120 s, coverage 197 s and mutants
 493 s, beside the flow; the early run's checks ended at 189 s. The longest
 chain is now the flow to the early run, about 700 s here, with the mutants
 beside it. It was not timed on an idle machine.
+
+A second local ``.ci/run`` on commit 4bcac21 (clean clone, empty HOME,
+``nice`` 19, beside an incremental route of 8 threads and a global route of
+3) passed in 7 min 30 s; global placement took 65 s and the mutants 328 s.
