@@ -182,5 +182,17 @@ name. Commit 5b2eaf5 kept the escapes in ``eco_zone.tcl``, and the rounds,
 started again, met the same ``DRT-1231`` at the same point (the route
 repeats exactly); the next round again found no pin, since ``eco_round.tcl``
 read the names as a Tcl list, which takes the escapes out too. Commit eab71ba
-splits them on blanks. The rounds were started a third time; their outcome
-is below if it came before the session landed.
+splits them on blanks. On the third start the first round stopped at the
+same pin, and the next round took up the wires of that pin's net and routed
+342 nets among the 8,885 ordinary routes::
+
+    route_repair: round 1 (first) stopped with DRT-1231 at u_ctx.resident\[2138\]/SE; the next round repeats it and lays their nets afresh
+    route_repair: round 2 takes up the wires of 1 nets at pins without access
+    route_repair: round 2 routes 342 nets among 8885 routed nets, against 52913 held
+    route_repair: round 2 left 0 routing violations
+
+Its router passes left 1,727, 917, 17 and then no violation, in 21 min on 8
+threads. The zone round after it was running when the session landed, so
+this layout has no fill, GDS or sign-off run; if ``/var/cache`` is kept, the
+trial's ``post3.log`` and ``build/edec/reports/route_repair_zone_round3.log``
+show how it went on.

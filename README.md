@@ -104,10 +104,12 @@ below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
   was tried and taken out again: it took the estimate to -31.6 ps but cost
   684 hold buffers more.
 * The incremental route then met a real `DRT-1231` in its first round, on a
-  scan-enable pin that the repair had not touched; the next round could not
-  find the pin by its unescaped name (mended in commit 5b2eaf5). The rounds
-  were started again at the session's end; `runs/seventh_session.rst` gives
-  how far they got.
+  scan-enable pin that the repair had not touched. The next round failed to
+  find the pin twice, by its name with the router's escapes taken out
+  (mended in commits 5b2eaf5 and eab71ba); on the third start it took up
+  that pin's net, and the first round, run again, routed 342 nets among 8,885
+  ordinary routes with no violation left (21 min). The zone round after it
+  was running when the session landed, so this layout has no sign-off run.
 
 The fifth full pass (commit df144f8) tried the router's own incremental mode
 with no wire held (`ECO_HOLD=0`): its first two passes each visited the whole
