@@ -191,7 +191,7 @@ same pin, and the next round took up the wires of that pin's net and routed
     route_repair: round 2 routes 342 nets among 8885 routed nets, against 52913 held
     route_repair: round 2 left 0 routing violations
 
-Its router passes left 1,727, 917, 17 and then no violation, in 21 min on 8
+Its router passes left 1,727, 934, 917, 17 and then no violation, in 21 min on 8
 threads. The zone round after it was running when the session landed, so
 this layout has no fill, GDS or sign-off run; if ``/var/cache`` is kept, the
 trial's ``post3.log`` and ``build/edec/reports/route_repair_zone_round3.log``
