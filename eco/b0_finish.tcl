@@ -4,9 +4,9 @@ set_thread_count $threads
 
 read_db $build_dir/round$::env(ROUND).odb
 
-# Fill as in A0's final stage
+# Fill as in A0's final stage, RVT fillers included for the hold buffers swapped to RVT
 set fillers {}
-foreach flavour $place_flavours {
+foreach flavour [lsort -unique [concat $place_flavours R]] {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers

@@ -6,9 +6,12 @@ read_db $build_dir/$::env(FROM).odb
 
 puts "finish: [rename_port_registers] output registers renamed"
 
-# Every free site gets a filler of its neighbours' threshold flavour, so wells, implants and rails run unbroken
+# Every free site gets a filler of its neighbours' threshold flavour, so wells, implants and rails run unbroken.
+# The post-route repair swaps hold buffers to their RVT twins (eco_swap_hold), so the RVT fillers are offered
+# beside the placement flavours: without them the filler placer stopped with DPL-0050 (no fillers for RVTN) on
+# the layer-adjustment trial's repaired layout
 set fillers {}
-foreach flavour $place_flavours {
+foreach flavour [lsort -unique [concat $place_flavours R]] {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
