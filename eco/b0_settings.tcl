@@ -8,6 +8,10 @@ set b0_hold_margin_ps 5
 # the clock network, frozen here, was built to it in A0 (flow/cts.tcl). The clock nets are held
 # (b0_hold_clock_tree) and not repaired.
 set b0_data_transition_ps 110
+# repair_design's margin on that limit: with none, A0's post-route repair left a pin 0.6% over its limit on a
+# trial's routed layout (flow/route_repair.tcl). B0 may move few cells, so its margin is the smallest that covers
+# such a miss with room, not A0's 20%; not yet run in a B0 round.
+set b0_slew_margin_pct 5
 
 # Limits of the change
 set b0_most_moved_share 0.02
