@@ -5,7 +5,7 @@ set eco_check_strips 4
 # Further rounds of an incremental route, at most (eco_reroute.tcl), and the rounds of eco_zone.tcl, its first round
 # included
 set eco_max_rounds 8
-set eco_zone_rounds 5
+set eco_zone_rounds 9
 # Keep-out around a marker that a new route must leave free in the next round (eco_check_nets): the corner
 # spacing of M2 and M3 is 20 nm
 set eco_keepout_um 0.02

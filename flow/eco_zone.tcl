@@ -8,6 +8,13 @@
 # A round whose router stops with DRT-1231 (a pin without access point; the fifth full pass's repair stopped so on a
 # pin that it had not touched) has written nothing. The next round then takes up the wires of that pin's net first
 # (ECO_DROP_PINS), so that the router lays it afresh with the round's other nets, as 'signoff help closing' advises.
+# A zone round's own count of 0 is not the end: the router does not see the corners and line ends of the held
+# wires at the zone's edge, and on the layer-adjustment trial's repair a zone round that ended at 0 left 182
+# corner-spacing and end-of-line markers for sign-off's routing check, each between a net that the round routed
+# and a held one. So a zone round that leaves 0 is followed by a check (STEP=check: the router's checker over the
+# die in a session of its own, which found 209 markers there; the routed nets at them lose their wires, with a
+# keep-out at each marker), and while a check finds any, by another zone round and another check. The rounds end
+# at a check that finds nothing.
 source flow/settings.tcl
 source flow/eco_route.tcl
 
@@ -18,7 +25,7 @@ set drop {}
 set left -1
 set step first
 if {[info exists ::env(FIRST_STEP)]} { set step $::env(FIRST_STEP) }
-if {$step ni {first zone}} { error "$prefix: FIRST_STEP must be first or zone, not $step" }
+if {$step ni {first zone check}} { error "$prefix: FIRST_STEP must be first, zone or check, not $step" }
 for {set round $first} {$round < $first + $eco_zone_rounds} {incr round} {
   set ::env(ROUND) $round
   set ::env(STEP) $step
@@ -50,12 +57,12 @@ for {set round $first} {$round < $first + $eco_zone_rounds} {incr round} {
   close $in
   set drop {}
   # The first round's router cannot see the corners and line ends of held wires beside its new routes, so at least
-  # one zone round follows it
-  if {$step eq "zone" && $left == 0} break
-  set step zone
+  # one zone round follows it, and a check in a session of its own follows a zone round that ends at 0
+  if {$step eq "check" && $left == 0} break
+  set step [expr {$step eq "zone" && $left == 0 ? "check" : "zone"}]
 }
-if {$left < 0 || $step ne "zone"} {
-  puts "$prefix: no round ended in $eco_zone_rounds"
+if {$left < 0 || $step ne "check" || $left != 0} {
+  puts "$prefix: no check found the route clean in $eco_zone_rounds rounds"
   exit 1
 }
 puts "$prefix: [expr {min($round, $first + $eco_zone_rounds - 1) - $first + 1}] rounds, $left left"
