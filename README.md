@@ -32,84 +32,38 @@ post-route repair's incremental route: sign-off's routing check found 213
 corner-spacing and end-of-line markers between the repair's new routes and the
 wires it held as special wiring, whose corners and line ends the router does
 not see, and the DRC deck found 54 corner-to-corner errors at them. These two
-rows stand in `signoff/pending`. Two changes since aim at them, and neither
-has reached a sign-off run yet:
+rows stand in `signoff/pending`.
 
-* Nothing to route (commit e56a1d8). The shift-mode hold repair after the
-  tree runs one corner a session, so that its port budgets count from the
-  register that sign-off picks (with two corners loaded it counted from
-  another, the cause of the fifth pass's -13.7 ps shift hold at FF after
-  routing and of the 213 post-route hold buffers), and the hold margins before
-  routing are 12 ps in both modes. The post-route repair should then find no
-  hold slack under its 5 ps margin, and with no cell changed the routed wires
-  stand.
-* A zone of ordinary routes (commit 05cca9d). Where an incremental route does
-  run, the nets with a wire within 0.2 um of a wire that it takes up stay
-  ordinary routes, and zone rounds, each a session of its own, then run the
-  router over the new routes and every net within 0.2 um of them, with all
-  other wires held, so that the router sees the corners and line ends beside
-  each new route and its repair passes may route those nets again; they repeat
-  until one leaves no violation (at most four), and a round stopped by
-  `DRT-1231` has the next lay that pin's net afresh. Held nets now keep their
-  guides. This was tried on synthetic wires and with a stand-in round script
-  only; no router has run it.
+The seventh full pass (`runs/seventh_pass.rst`) started from a clean checkout
+of caacbe4 and was moved forward to 448a280, a589b50 and cdd2ed8 while it ran,
+each time before the stage that reads the changed files, since a trial beside
+it showed three faults ahead of it: fill had no RVT fillers for the repair's
+RVT hold buffers (`DPL-0050`), the post-route `repair_design` without margins
+left a pin at 152.6 ps against 150, and the incremental route ended on the
+router's own count although sign-off then found 182 markers between routed
+and held nets. The incremental route now ends only at a check by the router's
+checker in a session of its own. At the session's end the pass was in the
+sixth round of that route (the first check found 309 markers at routed nets,
+and the zone round after it stood at 10 violations), so it has no sign-off
+run.
 
-The sixth full pass (commit e56a1d8) reached only the detailed route: its
-session's machine ran about half as fast as the fifth pass's (global placement
-19.6 min against 11.7; the router's first pass 61.5 min and 11 h 15 min of
-processor time against 29.4 min and 5 h 38 min), so the pass has no repair,
-fill or sign-off (`runs/sixth_pass.rst`). The next session's machine was as
-slow (synthesis 2.6 min against 1.3), so a seventh clean pass, about 7 h for
-A0 there, was stopped in global placement and the session went to the work
-below, all of it on the sixth pass's databases (`runs/seventh_session.rst`):
+Still open for A0, beyond the routing and drc rows:
 
-* B0's constraints. An early run of the B0 configuration
-  (`signoff run signoff/edec_b0.toml --early`) failed the `-data_path` form
-  of the B0 transition limit: sign-off's constraint check reads the
-  design-wide limit alone (`set_max_transition: 0.15 (at most 0.11)`). From
-  commit 58dddb4 the B0 constraints hold the whole design to 110 ps, and the
-  own check `check-data-transition`, which that form needed, is gone, since
-  sign-off's electrical check now holds every net to it.
-* A0's clock tree, which B0 freezes, must then meet 110 ps at SS on every
-  clock pin. On the sixth pass's global-route estimate 33 clock pins stood
-  over it (the worst 167.9 ps, on the first buffers below the context
-  store's clock gates, whose registers spread over 109 um; 144.2 ps on the
-  fourth pass's routed layout). The tree stage now mends clock nets to 65 ps
-  at SS on the placement estimate (`flow/clock_slew.tcl`): sizes, and below
-  the clock gates a level of two buffers for spread loads and moves towards
-  far loads; the balanced tree above the gates takes sizes alone, since
-  levels or moves there clocked a critical path's launch up to 30 ps later.
-  On the sixth pass's tree-stage database this left the ungated registers'
-  mean arrival within 1 ps and gave the context store's slots 8.8 ps (their
-  new level); on the global-route estimate two clock nets stayed over 110 ps
-  at SS, the `clk` port's wire to the root buffers (118.3 ps) and the macros'
-  delay-chain net `delaynet_44_core_clk` (117.3 ps). They are open for B0.
-* The incremental route's first round now runs in a session of its own,
-  like the zone rounds, so a `DRT-1231` in it costs no repair work. A probe on
-  a small routed layout (`tests/probes/eco_route`) ran the route with the
-  router: with every wire held, a fresh check found nine corner-spacing
-  markers that the router had not reported (the fourth pass's fault in
-  small); with the zone of 0.2 um it found none (`runs/eco_route_probe.rst`).
-* CI places without the timing-driven mode, in its own build folder, and
-  passed in 11 min 40 s at `nice` 19 on a busy machine (`runs/ci_time.rst`).
-* Global-route layer adjustments that push wires from M2 to M4 up to M5 to
-  M7 (`M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1`, from commit 0428e58):
-  on the sixth pass's tree-stage database the detailed route ended clean in
-  156.6 min on this slow machine, where the sixth pass's had run four hours
-  without ending (passes of 61.6, 49.0 and 29.5 min against 61.5, 82.5 and
-  64.7). Its global route's setup estimate ended at -56.28 ps (sixth pass
-  -15.49), the extraction read -26.54 ps, and the post-route repair took it
-  to +2.11 ps with four resized cells, besides 77 shift-mode hold buffers at
-  FF. A setup repair by sizing alone at the end of the global-route stage
-  was tried and taken out again: it took the estimate to -31.6 ps but cost
-  684 hold buffers more.
-* The incremental route then met a real `DRT-1231` in its first round, on a
-  scan-enable pin that the repair had not touched. The next round failed to
-  find the pin twice, by its name with the router's escapes taken out
-  (mended in commits 5b2eaf5 and eab71ba); on the third start it took up
-  that pin's net, and the first round, run again, routed 342 nets among 8,885
-  ordinary routes with no violation left (21 min). The zone round after it
-  was running when the session landed, so this layout has no sign-off run.
+* A pass started from one commit and never moved forward, which sign-off needs;
+  on this kind of machine A0 takes about 5.5 h to its sign-off run, against
+  the four hours aimed at.
+* The tree's clock nets against B0's 110 ps: on the seventh pass's tree stage
+  three nets above the clock gates stayed over the clock repair's 65 ps target
+  on the placement estimate (`delaynet_44_core_clk` 100.3 ps), where the
+  repair only sizes; they have not been read on a routed layout.
+* The B0 `cells_moved` goal (1,252) needs the final A0 count.
+
+Earlier work on these items is recorded in `runs/sixth_pass.rst` (hold
+margins and the shift-mode repair one corner a session), `runs/seventh_session.rst`
+(B0's constraints, the clock repair, the layer adjustments, the first round
+of the incremental route in a session of its own and its `DRT-1231`
+retries), `runs/eco_route_probe.rst` (the incremental route on a small
+layout) and `runs/ci_time.rst` (CI's time).
 
 The fifth full pass (commit df144f8) tried the router's own incremental mode
 with no wire held (`ECO_HOLD=0`): its first two passes each visited the whole
