@@ -26,7 +26,7 @@ cdd2ed8     the post-route repair's     ``flow/eco_zone.tcl``,                 t
 
 No stage before the one named read a changed file, so the stages up to it
 are those of a checkout of the last commit too; but the run was not started
-from that commit, and a pass that is to close issue 9 must still be started
+from that commit, and a pass that is to sign off A0 must still be started
 from one.
 
 The three faults
