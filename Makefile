@@ -75,24 +75,24 @@ $(BUILD)/route.stamp: flow/detail_route.tcl $(SETTINGS) $(BUILD)/groute.odb FORC
 	$(call stamp,openroad -version)
 
 $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_round.tcl \
-  flow/eco_zone.tcl \
+  flow/eco_zone.tcl flow/eco_full_route.tcl \
   flow/extract.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
-# The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. Its incremental
-# route holds the wires it does not route, and the router does not see the held wires' corners and line ends: on
-# the fourth pass, sign-off's routing check found markers between new routes and held wires (runs/fourth_pass.rst).
-# The repair's session routes nothing: flow/eco_zone.tcl runs the rounds of the route, each a session of its own. In
-# the first, the nets within ECO_ZONE_UM (flow/eco_route.tcl) of the wires taken up stay ordinary routes; zone
-# rounds then run the router over the new routes and the nets beside them as ordinary routes, with every other wire
-# held, until one leaves no violation. A round stopped by DRT-1231 is run again with that pin's net laid afresh.
-# With nothing changed, no round routes.
+# The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. The repair's session
+# routes nothing. With no cell changed but threshold swaps, which keep every pin, the routed wires stand; otherwise
+# flow/eco_full_route.tcl takes up every signal net's wires, keeps the clock nets', and runs the whole detailed route
+# again on the repaired placement (ECO_ROUTE=full, the default). ECO_ROUTE=zone runs the incremental route of
+# flow/eco_zone.tcl instead, whose held wires the router cannot see: no trial of it ended clean in sign-off's routing
+# check (runs/route_repair.rst, runs/seventh_pass.rst).
 # The repair stays on, since without it shift-mode hold missed by 13.7 ps at FF on the fourth pass's routed layout.
 ROUTE_REPAIR ?= 1
-# ECO_CHECK=1 gives the post-route repair and B0 further rounds of the incremental route (flow/eco_reroute.tcl),
-# each a check of the die by the router's checker in a new session and a route of the nets at its markers. They
-# find the markers that sign-off's routing check finds, but no trial has yet brought them to none (runs/route_repair.rst),
-# so they are off: without them, the route ends when the router itself reports no violation.
+ECO_ROUTE ?= full
+ifeq ($(filter $(ECO_ROUTE),full zone),)
+$(error ECO_ROUTE must be full or zone, not $(ECO_ROUTE))
+endif
+# ECO_CHECK=1 gives the zone route further rounds (flow/eco_reroute.tcl), each a check of the die by the router's
+# checker in a new session and a route of the nets at its markers; no trial has yet brought them to none.
 ECO_CHECK ?= 0
 FINISH_FROM := $(if $(filter 1,$(ROUTE_REPAIR)),repaired,routed)
 $(BUILD)/final.stamp: flow/finish.tcl $(SETTINGS) $(BUILD)/$(FINISH_FROM).odb FORCE
@@ -169,7 +169,7 @@ $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	$(call stage_start)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/groute.log \
-	  | { grep -E 'GRT-0(096|097|115|116)|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
+	  | { grep -E '^global_route:|GRT-0(096|097|115|116)|RSZ-00(32|62|64)|^worst|ERROR|Error' || true; }
 	$(call stage_end)
 
 $(BUILD)/routed.odb: $(BUILD)/route.stamp
@@ -189,10 +189,15 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 	  | tee $(LOGS)/route_repair_shift_tt.log | { grep -E '^route_repair_shift:|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log \
 	  | { grep -E '^route_repair:|^worst|RSZ-00(32|62|64)|DRT-0199|ERROR|Error' || true; }
+ifeq ($(ECO_ROUTE),full)
+	FROM=repaired PREFIX=route_repair $(OPENROAD) flow/eco_full_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log \
+	  | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
+else
 	FROM=repaired PREFIX=route_repair ROUND=1 $(OPENROAD) flow/eco_zone.tcl 2>&1 | tee $(LOGS)/route_repair_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] \
 	  || FROM=repaired PREFIX=route_repair ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(LOGS)/route_repair_rounds.log | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
+endif
 	@left=$$(cat $(BUILD)/reports/route_repair_left.txt); [ "$$left" = 0 ] \
 	  || { echo "route_repair: $$left nets or routing violations left after the last round"; exit 1; }
 	$(call stage_end)
@@ -369,15 +374,16 @@ b0: $(B0_BUILD)/final.gds b0-reports check-b0
 eco/constraints/%.sdc: constraints/%.sdc eco/constraints/b0_sdc.tcl
 	tclsh eco/constraints/b0_sdc.tcl $< $@
 
-$(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_settings.tcl flow/eco_route.tcl flow/eco_reroute.tcl \
+$(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_settings.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_full_route.tcl \
   flow/eco_zone.tcl \
   flow/eco_round.tcl flow/extract.tcl $(SETTINGS) $(B0_SDC) $(BUILD)/final.odb FORCE
 	$(call stamp,openroad -version)
 
 # A round of the change: hold repair in shift mode at FF, TT and SS, one session each; transition, setup and hold
-# repair in the functional mode; the incremental route's first round and its zone rounds over the new routes
-# (flow/eco_zone.tcl); then, with ECO_CHECK=1, further rounds of routing, each in a session of its own, until no
-# violation or marker is left. Arguments: round, database it starts from.
+# repair in the functional mode; then the whole detailed route again with the clock wires kept
+# (flow/eco_full_route.tcl), or with ECO_ROUTE=zone the incremental route's first round and its zone rounds over the
+# new routes (flow/eco_zone.tcl) and, with ECO_CHECK=1, further rounds of routing, each in a session of its own.
+# Arguments: round, database it starts from.
 define b0_round
 	$(B0_ENV) ROUND=$(1) CORNER=FF FIRST=1 FROM=$(2) TO=shift_ff $(OPENROAD) eco/b0_shift.tcl 2>&1 \
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ff.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
@@ -387,9 +393,11 @@ define b0_round
 	  | tee $(B0_LOGS)/b0_shift_$(1)_ss.log | { grep -E '^b0_shift|^worst|RSZ-00(32|62|64)|ERROR|Error' || true; }
 	$(B0_ENV) ROUND=$(1) FROM=shift $(OPENROAD) eco/b0.tcl 2>&1 | tee $(B0_LOGS)/b0_$(1).log \
 	  | { grep -E '^(b0|b0_round$(1)|FAIL):|^worst|RSZ-00(32|34|62|64)|DRT-0199|ERROR|Error' || true; }
+	$(if $(filter full,$(ECO_ROUTE)),BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) $(OPENROAD) \
+	  flow/eco_full_route.tcl 2>&1 | tee $(B0_LOGS)/b0_$(1)_route.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; },\
 	BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=1 $(OPENROAD) flow/eco_zone.tcl 2>&1 \
-	  | tee $(B0_LOGS)/b0_$(1)_zone.log
-	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt)" = 0 ] \
+	  | tee $(B0_LOGS)/b0_$(1)_zone.log)
+	[ "$(ECO_ROUTE)" = full ] || { [ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt)" = 0 ]; } \
 	  || BUILD_DIR=$(B0_BUILD) FROM=round$(1) PREFIX=b0_round$(1) ROUND=6 $(OPENROAD) flow/eco_reroute.tcl 2>&1 \
 	    | tee $(B0_LOGS)/b0_$(1)_routes.log | { grep -E '^b0_round|DRT-0199|ERROR|Error' || true; }
 	@left=$$(cat $(B0_BUILD)/reports/b0_round$(1)_left.txt); [ "$$left" = 0 ] \

@@ -41,5 +41,10 @@ check_antennas -report_file $report_dir/antenna.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# The last route is not the one repaired on, and the whole route moves the detours of congested nets: on the seventh
+# pass's tree-stage database, repair_design on this route and a fresh route after it, three times, found 43, 32 and
+# 15 nets over its margin on the successive routes and left 15 pins over 150 ps on the last one's estimate
+# (runs/eco_full_route.rst), so that loop is not run; the count shows what the post-route repair will meet
+puts "global_route: [sta::max_slew_violation_count] pins over the transition limit on the last route's estimate"
 write_guides $build_dir/route.guide
 write_db $build_dir/groute.odb

@@ -24,7 +24,18 @@ pass's, whose placement inputs did not change).
 Neither revision is signed off. The last whole sign-off run is run 4 (the
 fourth full pass, commit 0dadbd2); the A0 figures below come from it.
 
-A0: closed and open. In run 4 every setup and hold item passed (`func` setup
+The route after the post-route repair is now the whole detailed route again,
+with the clock nets' wires kept (`flow/eco_full_route.tcl`, `ECO_ROUTE=full`).
+On trial reroute-1 (the seventh pass's routed layout and its repair,
+`runs/eco_full_route.rst`) sign-off's routing and drc checks found nothing,
+slack (36 of 36) and clocks (13 of 13) passed, and electrical failed on 3 pins
+0.2% to 0.6% over 150 ps at SS, detours of the second route; the routing and
+drc rows left `signoff/pending`, and an electrical row stands for that trial.
+This route costs a whole detailed route (2 h 48 min on the trial), so A0
+would take about 6.5 h on this kind of machine; no pass of one commit has run
+with it, and the B0 trial with it was still routing at this commit.
+
+A0 before this commit: closed and open. In run 4 every setup and hold item passed (`func` setup
 +10.7 ps at SS; hold +2.4 ps at FF in `func`, +0.9 ps at FF in `scan_shift`),
 as did clock slew, data-net transition, power, static drop, LVS and the
 project's eight own checks. Its verdict was SIGNOFF FAIL only through the
@@ -261,7 +272,8 @@ files are read where they lie.
 | `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
-| `ECO_ZONE_UM=0.2` | the zone of the incremental route (the default): nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
+| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, 12 threads); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
+| `ECO_ZONE_UM=0.2` | the zone of the incremental route: nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
 | `make release` | `signoff run --release` on both revisions' databases, into `build/signoff/edec_release` and `build/signoff/edec_b0_release`; for a commit whose `make signoff` gave SIGNOFF PASS at both |
