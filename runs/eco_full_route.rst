@@ -127,3 +127,29 @@ had 15 pins over 150 ps, with setup at -75.39 ps and hold at -12.74 ps against
 the pass's -64.58 and -7.32: each whole route moves the detours of congested
 nets elsewhere. The loop was not kept. The stage now prints the count of pins
 over the limit on its last route's estimate.
+
+Trial b0-route-1: B0's first round with the whole route
+-------------------------------------------------------
+
+``eco/b0_shift.tcl`` (FF, TT, SS) and ``eco/b0.tcl`` of commit 33b9935 with 2
+threads on the layer-adjustment trial's final A0 layout (``seventh_pass.rst``),
+then ``flow/eco_full_route.tcl`` with 12 threads, then ``eco/b0_finish.tcl``
+(round 1 only; the second round was not run) and the GDS. The repair: pins over
+110 ps from 400 to 47 on its estimates, setup +3.11 ps, hold +5.01 ps, 368 cells
+added, 201 resized, 6 of 65,845 placed cells moved or removed, hold buffers
+3.81% of the standard-cell area. The route ended at 0 violations. Sign-off
+(``signoff run signoff/edec_b0.toml --only routing,drc,slack,clocks,electrical``)::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 119 pins over; worst clkbuf_2_1_0_u_ctx.slot[0].entry[9].gate.gclk/A 0.1341 ns (at most 0.11), clkbuf_split_66/A 0.1335 ns (at most 0.11)
+            fail slew/func/TT: 9 pins over; worst clkbuf_2_1_0_u_ctx.slot[0].entry[9].gate.gclk/A 0.1266 ns (at most 0.11)
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    figures: wire_length_um=4.4144e+05 period_ns=1.176 setup_slack_ns=0.008406 hold_slack_ns=0.000717
+
+So B0's route is clean too, and B0's slack passes with 10 ps of hold
+uncertainty. Its transition fails at 110 ps: the worst pins are inputs of the
+frozen clock tree's buffers (built on that layout by an earlier clock repair),
+and the data pins left need the second round on the new extraction.
