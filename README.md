@@ -33,7 +33,9 @@ slack (36 of 36) and clocks (13 of 13) passed, and electrical failed on 3 pins
 drc rows left `signoff/pending`, and an electrical row stands for that trial.
 This route costs a whole detailed route (2 h 48 min on the trial), so A0
 would take about 6.5 h on this kind of machine; no pass of one commit has run
-with it, and the B0 trial with it was still routing at this commit.
+with it. B0's first round with it (trial b0-route-1, same record) routed clean
+and passed routing, drc, slack and clocks, and failed transition at 110 ps on
+119 pins at SS, the worst at the frozen tree's clock buffer inputs.
 
 A0 before this commit: closed and open. In run 4 every setup and hold item passed (`func` setup
 +10.7 ps at SS; hold +2.4 ps at FF in `func`, +0.9 ps at FF in `scan_shift`),
