@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 # Thread count of every OpenROAD stage, pinned so that a run repeats exactly
 export THREADS := 8
+# Thread count of the detailed routes (flow/detail_route.tcl, flow/eco_full_route.tcl), pinned likewise
+export ROUTE_THREADS := 12
 
 BUILD := build/edec
 LOGS := $(BUILD)/logs
@@ -75,16 +77,17 @@ $(BUILD)/route.stamp: flow/detail_route.tcl $(SETTINGS) $(BUILD)/groute.odb FORC
 	$(call stamp,openroad -version)
 
 $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_round.tcl \
-  flow/eco_zone.tcl flow/eco_full_route.tcl \
+  flow/eco_zone.tcl flow/eco_full_route.tcl flow/route_swap.tcl \
   flow/extract.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
 # The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. The repair's session
 # routes nothing. With no cell changed but threshold swaps, which keep every pin, the routed wires stand; otherwise
 # flow/eco_full_route.tcl takes up every signal net's wires, keeps the clock nets', and runs the whole detailed route
-# again on the repaired placement (ECO_ROUTE=full, the default). ECO_ROUTE=zone runs the incremental route of
-# flow/eco_zone.tcl instead, whose held wires the router cannot see: no trial of it ended clean in sign-off's routing
-# check (runs/route_repair.rst, runs/seventh_pass.rst).
+# again on the repaired placement (ECO_ROUTE=full, the default). flow/route_swap.tcl then gives the drivers of pins
+# that the new route took over the transition limit their threshold twins, on that route's extraction; this moves
+# nothing. ECO_ROUTE=zone runs the incremental route of flow/eco_zone.tcl instead, whose held wires the router cannot
+# see: no trial of it ended clean in sign-off's routing check (runs/route_repair.rst, runs/seventh_pass.rst).
 # The repair stays on, since without it shift-mode hold missed by 13.7 ps at FF on the fourth pass's routed layout.
 ROUTE_REPAIR ?= 1
 ECO_ROUTE ?= full
@@ -192,6 +195,10 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 ifeq ($(ECO_ROUTE),full)
 	FROM=repaired PREFIX=route_repair $(OPENROAD) flow/eco_full_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log \
 	  | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
+	FROM=repaired $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_repaired.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/extract_repaired.log; exit 1; }
+	FROM=repaired $(OPENROAD) flow/route_swap.tcl 2>&1 | tee $(LOGS)/route_swap.log \
+	  | { grep -E '^route_swap:|^worst|ERROR|Error' || true; }
 else
 	FROM=repaired PREFIX=route_repair ROUND=1 $(OPENROAD) flow/eco_zone.tcl 2>&1 | tee $(LOGS)/route_repair_zone.log
 	[ "$(ECO_CHECK)" != 1 ] && [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] \

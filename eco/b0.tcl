@@ -37,7 +37,7 @@ b0_figures "round $round, before repair"
 
 # Threshold swaps first, which move nothing and need no route; buffers are never removed, since a removed cell
 # counts as moved
-b0_swap_transition b0_round$round
+eco_swap_transition b0_round$round
 repair_design -slew_margin $b0_slew_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_buffer_removal
 eco_swap_hold $b0_hold_margin_ps b0_round$round func

@@ -133,53 +133,3 @@ proc b0_change_figures {prefix} {
   }
   return $failures
 }
-
-# Transition repair by threshold swap
-# A data net's driver that is an LVT gate or buffer takes its SLVT twin, which has the same footprint and pins
-# (eco_footprint), so that it neither moves nor needs a new route; repair_design then buffers or resizes what is
-# left. Registers and clock gates keep their masters (b0_hold_clock_tree), and clock nets are not touched. On the
-# sixth pass's tree-stage database, read at SS and FF with placement estimates and the clock tree held, 18 such
-# swaps took the pins over 110 ps from 371 to 262; of the drivers left, most were scan flops. Repeated while a pass
-# swaps.
-# Returns the count of cells swapped.
-proc b0_swap_transition {prefix} {
-  set block [ord::get_db_block]
-  set total 0
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set file $::report_dir/${prefix}_slew_$pass.rpt
-    report_check_types -max_slew -violators > $file
-    set drivers [dict create]
-    set pins 0
-    set in [open $file]
-    while {[gets $in line] >= 0} {
-      if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-      incr pins
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} continue
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
-      set dbnet [$block findNet [get_full_name $net]]
-      if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} continue
-      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-        if {[catch {set cell [get_cells -of_objects $driver]}]} continue
-        dict set drivers [get_full_name $cell] $cell
-      }
-    }
-    close $in
-    set swapped 0
-    foreach cell [dict values $drivers] {
-      set master [get_property $cell ref_name]
-      if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-      set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
-      if {$lib_cell eq ""} continue
-      replace_cell $cell $lib_cell
-      incr swapped
-    }
-    puts "$prefix: pass $pass, $pins pins over the transition limit, $swapped drivers swapped from LVT to SLVT"
-    incr total $swapped
-    if {$swapped == 0} break
-  }
-  return $total
-}

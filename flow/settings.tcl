@@ -155,10 +155,17 @@ set cap_margin_pct 10
 # its passes 61.6, 49.0 and 29.5 min against 61.5, 82.5 and 64.7 (runs/seventh_session.rst).
 set route_adjustments {M2 0.65 M3 0.6 M4 0.45 M5 0.2 M6 0.15 M7 0.1}
 set route_setup_margin_ps 5
+# The detailed route's thread count, pinned as THREADS is (ROUTE_THREADS in make); 12 on every pass so far
 set route_threads 12
+if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
 # The post-route repair's nets that a buffer splits keep their old parasitics until the next extraction, which
 # left shift hold 3.6 ps short of the repair's figure at FF with a margin of 2 ps.
 set route_hold_margin_ps 5
+# Threshold swaps after the post-route repair's route (route_swap.tcl): they aim 3% under the transition limit, and
+# leave a driver whose output has less than 10 ps of hold slack (the post-route hold margin and 5 ps for the
+# faster twin) as it is.
+set route_swap_margin_pct 3
+set route_swap_hold_floor_ps 10
 
 # Slow and fast corners in one session; the macros' typical view serves both
 # With gates_timed, the clock gates pass their clock in the shift mode (gate_timed_lib)
