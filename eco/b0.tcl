@@ -23,8 +23,8 @@ read_sdc eco/constraints/func.sdc
 set_propagated_clock [all_clocks]
 repair_settings
 puts "b0: [b0_hold_clock_tree 1] clock tree cells held"
-# The B0 constraints hold the design to 110 ps; the line below keeps the repair at the B0 figure of
-# eco/b0_settings.tcl even if a constraint file says otherwise
+# The B0 constraints hold data nets to 110 ps and clock paths to 150 ps; the line below keeps the repair at the B0
+# figure of eco/b0_settings.tcl even if a constraint file says otherwise
 set_max_transition $b0_data_transition_ps [current_design]
 
 proc b0_figures {when} {

@@ -4,9 +4,9 @@
 # from repair to extraction, as the post-route repair's does.
 set b0_hold_margin_ps 5
 
-# The data-net transition limit of the B0 constraints, which hold the whole design to it (eco/constraints/b0_sdc.tcl);
-# the clock network, frozen here, was built to it in A0 (flow/cts.tcl). The clock nets are held
-# (b0_hold_clock_tree) and not repaired.
+# The data-net transition limit of the B0 constraints, which set it on the design and A0's 150 ps on every clock's
+# clock paths (eco/constraints/b0_sdc.tcl). The clock network is frozen: its nets are held (b0_hold_clock_tree) and
+# not repaired.
 set b0_data_transition_ps 110
 # repair_design's margin on that limit: with none, A0's post-route repair left a pin 0.6% over its limit on a
 # trial's routed layout (flow/route_repair.tcl). B0 may move few cells, so its margin is the smallest that covers

@@ -1,6 +1,8 @@
-# Clock nets to B0's transition limit
-# B0 freezes the clock tree and holds every net to 110 ps: the sign-off tool's constraint check takes one
-# design-wide transition limit, clock nets included. The leaf splits and the macro drivers of cts.tcl load the nets
+# Clock nets to 110 ps at SS
+# B0 freezes the clock tree. Its constraints held every net to 110 ps up to commit fa02e25, clock nets included;
+# from the commit after it they hold data nets to 110 ps and every clock's clock paths to A0's 150 ps, as the B0
+# rules name only data nets (eco/constraints/b0_sdc.tcl). The repair below, written for the earlier form, stays: the
+# tree that it built is the one that the post-route trials closed timing on (runs/eco_full_route.rst). The leaf splits and the macro drivers of cts.tcl load the nets
 # above the leaves with far loads: on the sixth pass's global-route estimate, 33 clock pins were over 110 ps at SS,
 # the worst 167.9 ps (clkbuf_2_0_0_u_ctx.slot[0].entry[13].gate.gclk/A, one of nine loads over 109 um of a gate's
 # first buffer); on the fourth pass's routed layout the same pin read 144.2 ps, and on the placement estimate

@@ -272,7 +272,7 @@ while {$gap > $fabric_delay_tolerance_ps} {
 }
 puts [format "cts: %d delay buffers at the fabric root, %.1f ps left at SS" $delays $gap]
 
-# Clock nets to B0's transition limit, since B0 freezes the tree (flow/clock_slew.tcl)
+# Clock nets to 110 ps at SS, since B0 freezes the tree (flow/clock_slew.tcl)
 source flow/clock_slew.tcl
 puts "cts: [clock_slew_repair $clock_slew_target_ps $clock_slew_span_um 8] changes for clock slew"
 read_sdc constraints/func.sdc

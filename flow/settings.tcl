@@ -128,7 +128,7 @@ set clock_cluster_diameter 30
 set clock_leaf_span_um 40
 # Clock nets are mended until their slowest load reads at most this at SS on the placement estimate, which read
 # 94.4 ps on the pin that the fourth pass's routed layout gave 144.2 ps: 65 ps stands for about 100 ps routed,
-# under B0's 110 (flow/clock_slew.tcl)
+# under 110 (flow/clock_slew.tcl)
 set clock_slew_target_ps 65
 set clock_slew_span_um 40
 set cts_setup_margin_ps 10

@@ -7,13 +7,14 @@ set in [open $source]
 set text [read $in]
 close $in
 
-# The B0 transition figure, 110 ps, is the specification's data-net limit. The sign-off tool's constraint check
-# reads the design-wide limit alone (an SDC with 150 ps on the design and 110 ps on every clock's data paths failed
-# it, "set_max_transition: 0.15 (at most 0.11)", in an early run of the B0 configuration), so 110 ps holds every
-# net, and the clock network that B0 freezes is built to it in A0 (flow/cts.tcl).
+# The B0 transition figure, 110 ps, is the specification's data-net limit; the clock network is frozen and keeps
+# A0's 150 ps. The sign-off tool's constraint check reads the design-wide limit (an SDC with 150 ps on the design
+# and 110 ps on every clock's data paths failed it, "set_max_transition: 0.15 (at most 0.11)", in an early run of
+# the B0 configuration), so the design-wide limit is 110 ps and every clock's clock paths take 150 ps.
 set changes {
   {set_clock_uncertainty -hold 5 [all_clocks]} {set_clock_uncertainty -hold 10 [all_clocks]}
-  {set_max_transition 150 [current_design]} {set_max_transition 110 [current_design]}
+  {set_max_transition 150 [current_design]}
+  "set_max_transition 110 \[current_design\]\nset_max_transition 150 -clock_path \[all_clocks\]"
 }
 foreach {old new} $changes {
   set count [llength [regexp -all -inline -indices -- [string map {[ \\[ ] \\] - \\-} $old] $text]]

@@ -15,6 +15,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 110 [current_design]
+set_max_transition 150 -clock_path [all_clocks]
 
 # On-chip variation, with twice the margin on the macros, whose Liberty is typical only
 set_timing_derate -early 0.95 -cell_delay
