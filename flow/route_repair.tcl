@@ -21,10 +21,11 @@ puts "route_repair: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# With the same margins as at placement and global route: without them, on the layer-adjustment trial's routed
-# layout, repair_design left _86392_/Y at 150.9 ps and its load at 152.6 ps against 150 at SS, which sign-off then
-# failed; with them it buffered or resized 32 nets (26 buffers, 11 resized) and left no pin over the limit
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+# With margins: without them, on the layer-adjustment trial's routed layout, repair_design left _86392_/Y at
+# 150.9 ps and its load at 152.6 ps against 150 at SS, which sign-off then failed; with those of placement and
+# global route (20%) it buffered or resized 32 nets and left no pin over the limit, but the whole route after it
+# took three pins over again on trial reroute-1, so the slew margin here is wider (route_slew_margin_pct)
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes
 eco_swap_hold $route_hold_margin_ps route_repair func
 repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 5

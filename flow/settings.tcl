@@ -159,13 +159,21 @@ set route_setup_margin_ps 5
 set route_threads 12
 if {[info exists ::env(ROUTE_THREADS)]} { set route_threads $::env(ROUTE_THREADS) }
 # The post-route repair's nets that a buffer splits keep their old parasitics until the next extraction, which
-# left shift hold 3.6 ps short of the repair's figure at FF with a margin of 2 ps.
-set route_hold_margin_ps 5
+# left shift hold 3.6 ps short of the repair's figure at FF with a margin of 2 ps. The whole route after the repair
+# lays every signal net again: on trial reroute-1, with a margin of 5 ps, sign-off's hold came out at +0.7 ps, so
+# the margin is 8 ps.
+set route_hold_margin_ps 8
+# The post-route repair's slew margin. The whole route after it detours other nets than the first route did: on
+# trial reroute-1, after a repair with 20% in hand (every pin at most 120 ps on the first route's extraction), three
+# pins came out 0.2% to 0.6% over 150 ps, so they had gained over 25%; on the first route, a 2-pin net of 32.7 um
+# was routed 93.9 um (runs/eco_full_route.rst). With 35%, a pin must gain over 54% to cross the limit.
+set route_slew_margin_pct 35
 # Threshold swaps after the post-route repair's route (route_swap.tcl): they aim 3% under the transition limit, and
-# leave a driver whose output has less than 10 ps of hold slack (the post-route hold margin and 5 ps for the
-# faster twin) as it is.
+# leave a driver whose output has less hold slack than the post-route hold margin and 5 ps for the faster twin as it
+# is. On the seventh pass's first route (before any repair; runs/eighth_pass.rst) they found 3 LVT drivers among
+# 20 pins over 150 ps: most such drivers are SLVT already.
 set route_swap_margin_pct 3
-set route_swap_hold_floor_ps 10
+set route_swap_hold_floor_ps [expr {$route_hold_margin_ps + 5}]
 
 # Slow and fast corners in one session; the macros' typical view serves both
 # With gates_timed, the clock gates pass their clock in the shift mode (gate_timed_lib)
