@@ -8,10 +8,12 @@ set b0_hold_margin_ps 5
 # clock paths (eco/constraints/b0_sdc.tcl). The clock network is frozen: its nets are held (b0_hold_clock_tree) and
 # not repaired.
 set b0_data_transition_ps 110
-# repair_design's margin on that limit: with none, A0's post-route repair left a pin 0.6% over its limit on a
-# trial's routed layout (flow/route_repair.tcl). B0 may move few cells, so its margin is the smallest that covers
-# such a miss with room, not A0's 20%; not yet run in a B0 round.
-set b0_slew_margin_pct 5
+# repair_design's margin on that limit. Each round ends in the whole route again, whose detours took pins of A0's
+# trial reroute-1 over 25% past the repair's figure (flow/settings.tcl, route_slew_margin_pct). New and resized
+# cells are legalized with every other cell locked (eco_legalize), so a wider margin adds cells but moves none. On
+# the eighth pass's first route, before A0's post-route repair, 398 pins read over 110 ps at SS, 2,638 over 93.5 ps
+# and 5,521 over 88 ps; 15% is the margin taken, not yet run in a B0 round.
+set b0_slew_margin_pct 15
 
 # Limits of the change
 set b0_most_moved_share 0.02

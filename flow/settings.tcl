@@ -166,8 +166,9 @@ set route_hold_margin_ps 8
 # The post-route repair's slew margin. The whole route after it detours other nets than the first route did: on
 # trial reroute-1, after a repair with 20% in hand (every pin at most 120 ps on the first route's extraction), three
 # pins came out 0.2% to 0.6% over 150 ps, so they had gained over 25%; on the first route, a 2-pin net of 32.7 um
-# was routed 93.9 um (runs/eco_full_route.rst). With 35%, a pin must gain over 54% to cross the limit.
-set route_slew_margin_pct 35
+# was routed 93.9 um (runs/eco_full_route.rst). With 30%, a pin must gain over 43% to cross the limit. On the
+# eighth pass's first route, at SS, about 750 pins read over 105 ps, against about 300 over 120 (runs/eighth_pass.rst).
+set route_slew_margin_pct 30
 # Threshold swaps after the post-route repair's route (route_swap.tcl): they aim 3% under the transition limit, and
 # leave a driver whose output has less hold slack than the post-route hold margin and 5 ps for the faster twin as it
 # is. On the seventh pass's first route (before any repair; runs/eighth_pass.rst) they found 3 LVT drivers among
