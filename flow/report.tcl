@@ -9,6 +9,13 @@ if {[info exists ::env(SDC_DIR)]} { set sdc $::env(SDC_DIR)/$mode.sdc }
 read_db $build_dir/$stage.odb
 # In the shift mode the clock gates pass their clock, as in sign-off (gate_timed_lib)
 read_corners [expr {$mode eq "scan_shift"}]
+# The post-route repair and B0 swap hold buffers to their RVT twins (eco_swap_hold), so the RVT Liberty is read too:
+# without it, the ninth pass's final report in func found 53 unconstrained endpoints behind such buffers
+foreach corner {ss ff} {
+  foreach lib [cell_libs [string toupper $corner] {R}] {
+    read_liberty -corner $corner $lib
+  }
+}
 
 # A constraint that matches nothing stops the run
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {

@@ -5,7 +5,8 @@ set_thread_count $threads
 
 set corner $::env(CORNER)
 read_db $::env(DB)
-foreach lib [concat [cell_libs $corner $place_flavours] $macro_libs] {
+# With the RVT Liberty, for the hold buffers that the post-route repair and B0 swap to their RVT twins
+foreach lib [concat [cell_libs $corner [concat $place_flavours R]] $macro_libs] {
   read_liberty $lib
 }
 set ::clock_tree_built 1

@@ -273,8 +273,9 @@ files are read where they lie.
 | `make signoff` | both revisions (with `-j2`, A0's own checks and sign-off run beside the B0 change): `signoff-a0`, and the B0 change on A0's final database (`make b0`), B0's own checks on its final database and netlist (`build/edec_b0/reports/own_checks.txt`) and its whole sign-off run into `build/signoff/edec_b0`; it fails at the end if any own check failed |
 | `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
+| `THREADS=12`, `ROUTE_THREADS=14` | the thread count of every OpenROAD stage (8 by default) and of the two detailed routes (12 by default), each pinned so that a run repeats exactly; the passes so far ran with `THREADS=12`, the ninth with `ROUTE_THREADS=14` |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
-| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, 12 threads); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
+| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, `ROUTE_THREADS` threads), and after A0's route a session on its extraction gives the drivers of pins over the transition limit their threshold twins (`flow/route_swap.tcl`); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
 | `ECO_ZONE_UM=0.2` | the zone of the incremental route: nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
