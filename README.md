@@ -21,31 +21,52 @@ pass's, whose placement inputs did not change).
 
 ## Status
 
-Neither revision is signed off. The last whole sign-off run is run 4 (the
-fourth full pass, commit 0dadbd2); the A0 figures below come from it.
+Neither revision is signed off. The last whole sign-off run from `make signoff`
+is run 4 (the fourth full pass, commit 0dadbd2); the A0 column of the targets
+table comes from it unless a row names the ninth pass.
 
-The route after the post-route repair is now the whole detailed route again,
-with the clock nets' wires kept (`flow/eco_full_route.tcl`, `ECO_ROUTE=full`).
-On trial reroute-1 (the seventh pass's routed layout and its repair,
-`runs/eco_full_route.rst`) sign-off's routing and drc checks found nothing,
-slack (36 of 36) and clocks (13 of 13) passed, and electrical failed on 3 pins
-0.2% to 0.6% over 150 ps at SS, detours of the second route; the routing and
-drc rows left `signoff/pending`, and an electrical row stands for that trial.
-This route costs a whole detailed route (2 h 48 min on the trial), so A0
-would take about 6.5 h on this kind of machine; no pass of one commit has run
-with it. B0's first round with it (trial b0-route-1, same record) routed clean
-and passed routing, drc, slack and clocks, and failed transition at 110 ps on
-119 pins at SS, the worst at the frozen tree's clock buffer inputs.
+The ninth full pass (`runs/ninth_pass.rst`) started from a clean checkout of
+commit db3f956 and was not moved forward. On this session's machine it
+reached its final database in 167 min of stages (detailed route 59 min, the
+post-route repair with its whole second route 75 min), inside the four hours
+aimed at for A0. `make` then stopped at the final timing report, which did
+not read the RVT Liberty of the repair's swapped hold buffers (53 endpoints
+unconstrained); the reports read it from commit 5062449. A whole sign-off run
+by hand on the pass's final database passed 27 checks, routing, drc, lvs and
+clocks among them, and failed two, now the rows of `signoff/pending`:
 
-A0 before this commit: closed and open. In run 4 every setup and hold item passed (`func` setup
+* electrical: 2 pins over 150 ps at SS (158.2 and 156.5 ps);
+* slack: `func` setup -0.5 ps at SS on one endpoint; hold passed by 0.007 ps.
+
+Both come from the whole detailed route after the post-route repair: it
+routes clean, but it lays every signal net anew, draws new detours (a pin
+from under the repair's 105 ps aim to 158 ps) and moves setup and hold by
+several ps. Margins taken before it (20% and 5 ps on trial reroute-1, 30% and
+8 ps on the ninth pass) have not covered it, and the threshold-swap session
+after it (`flow/route_swap.tcl`) found no driver with a twin to swap. A
+second repair on the second route's extraction crashed OpenROAD in a probe
+(`repair_timing` in a threshold swap); its changes would need a route that
+keeps every other wire, the kind that no trial has yet ended clean in
+sign-off's routing check. This is the open item for A0.
+
+B0's constraints now hold data nets to 110 ps and the frozen clock network
+to A0's 150 ps (`eco/constraints/b0_sdc.tcl`), as the B0 rules name data nets
+alone; sign-off's constraint check accepts this form, and its electrical
+check then judges no clock pin at 110 ps (`runs/eighth_pass.rst`). Before, the
+frozen tree's clock buffer inputs failed B0 at up to 134 ps (trial
+b0-route-1, `runs/eco_full_route.rst`). B0's repair margin is now 15%. No B0
+round has run with either change.
+
+Run 4, closed and open. In run 4 every setup and hold item passed (`func` setup
 +10.7 ps at SS; hold +2.4 ps at FF in `func`, +0.9 ps at FF in `scan_shift`),
 as did clock slew, data-net transition, power, static drop, LVS and the
 project's eight own checks. Its verdict was SIGNOFF FAIL only through the
 post-route repair's incremental route: sign-off's routing check found 213
 corner-spacing and end-of-line markers between the repair's new routes and the
 wires it held as special wiring, whose corners and line ends the router does
-not see, and the DRC deck found 54 corner-to-corner errors at them. These two
-rows stand in `signoff/pending`.
+not see, and the DRC deck found 54 corner-to-corner errors at them. The whole
+route after the repair has replaced that incremental route, and on trial
+reroute-1 and the ninth pass sign-off's routing and drc checks passed.
 
 The seventh full pass (`runs/seventh_pass.rst`) started from a clean checkout
 of caacbe4 and was moved forward to 448a280, a589b50 and cdd2ed8 while it ran,
@@ -60,16 +81,14 @@ sixth round of that route (the first check found 309 markers at routed nets,
 and the zone round after it stood at 10 violations), so it has no sign-off
 run.
 
-Still open for A0, beyond the routing and drc rows:
+Still open for A0, beyond the two rows of `signoff/pending`:
 
-* A pass started from one commit and never moved forward, which sign-off needs;
-  on this kind of machine A0 takes about 5.5 h to its sign-off run, against
-  the four hours aimed at.
-* The tree's clock nets against B0's 110 ps: on the seventh pass's tree stage
-  three nets above the clock gates stayed over the clock repair's 65 ps target
-  on the placement estimate (`delaynet_44_core_clk` 100.3 ps), where the
-  repair only sizes; they have not been read on a routed layout.
-* The B0 `cells_moved` goal (1,252) needs the final A0 count.
+* A `make signoff` of one commit that runs to its end: the ninth pass stopped
+  at its final report (fixed since), so no whole run of A0's own checks with
+  the sign-off run has come from one commit since run 4.
+* The clock network against 150 ps at SS in B0 is met on the ninth pass (no
+  clock pin failed A0's electrical check); B0's `cells_moved` goal (1,252)
+  still rests on the second pass's count of placed cells.
 
 Earlier work on these items is recorded in `runs/sixth_pass.rst` (hold
 margins and the shift-mode repair one corner a session), `runs/seventh_session.rst`
@@ -103,8 +122,9 @@ The specification gives B0's 110 ps for data nets, and run 4's worst
 transition, 144.2 ps at SS, is on a clock buffer's input of the tree that B0
 freezes. Commit 3a7e1f1 held only the data paths of every clock to 110 ps
 (`set_max_transition -data_path`); sign-off's constraint check does not accept
-that form (above), so from 58dddb4 B0 holds the whole design to 110 ps and
-A0's tree is built to it.
+that form (above), so from 58dddb4 B0 held the whole design to 110 ps and
+A0's tree was built towards it. From 53f0d83 B0 sets 110 ps on the design and
+150 ps on the clock paths, which the check accepts (Status, above).
 
 `make signoff` now runs both revisions: A0, and the B0 change on A0's final
 database with its own checks and its sign-off run, which with `make -j2` runs
