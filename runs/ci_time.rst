@@ -113,3 +113,7 @@ beside it. It was not timed on an idle machine.
 A second local ``.ci/run`` on commit 4bcac21 (clean clone, empty HOME,
 ``nice`` 19, beside an incremental route of 8 threads and a global route of
 3) passed in 7 min 30 s; global placement took 65 s and the mutants 328 s.
+
+On the faster machine of the eighth and ninth passes, ``.ci/run`` on a clean
+clone of commit b6b9c2a, with an empty ``HOME`` and the machine otherwise
+idle, passed in 178 s (the mutant check, the longest, 176 s).

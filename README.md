@@ -289,7 +289,7 @@ files are read where they lie.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (global placement without its timing-driven mode, in `build/ci`; 7 min 30 s and 11 min 40 s in two local runs at `nice` 19 on a busy machine, `runs/ci_time.rst`) |
+| `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (global placement without its timing-driven mode, in `build/ci`; 7 min 30 s and 11 min 40 s in two local runs at `nice` 19 on a busy machine, `runs/ci_time.rst`; 178 s for `.ci/run` with an empty `HOME` on the ninth pass's faster machine, at commit b6b9c2a) |
 | `make signoff` | both revisions (with `-j2`, A0's own checks and sign-off run beside the B0 change): `signoff-a0`, and the B0 change on A0's final database (`make b0`), B0's own checks on its final database and netlist (`build/edec_b0/reports/own_checks.txt`) and its whole sign-off run into `build/signoff/edec_b0`; it fails at the end if any own check failed |
 | `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
