@@ -13,11 +13,10 @@ transition ECO on A0's routed database (`eco/`, `make b0`).
 
 <img src="doc/layout_final.png" width="480" alt="final layout">
 
-Final layout of the fourth full pass (`make picture`, `scripts/layout_picture.py`
-on its final DEF, fill left out): standard cells in grey, the bitstream FIFO in orange, the
+Final layout of the ninth full pass (commit db3f956; `scripts/layout_picture.py`,
+which `make picture` runs, on its final DEF, fill left out): standard cells in grey, the bitstream FIFO in orange, the
 neighbour row in blue, the context banks in red and the level store in green.
-`doc/layout_placed.png` shows the pass after placement (the same as the third
-pass's, whose placement inputs did not change).
+`doc/layout_placed.png` shows the fourth pass after placement.
 
 ## Status
 
