@@ -1,7 +1,7 @@
 Eighth full pass and its probes
 ===============================
 
-The eighth pass ran on a machine of a faster kind than the sessions before
+The eighth pass ran on a machine of a faster kind than the earlier passes'
 (synthesis 0.8 min, against 1.3 and 2.5 min on the earlier kinds). It was
 started from a clean checkout of commit fa02e25 (``git clone`` into a folder
 under ``/var/cache``), as ``make -j2 signoff THREADS=12 ROUTE_THREADS=14

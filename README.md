@@ -25,7 +25,7 @@ is run 4 (the fourth full pass, commit 0dadbd2); the A0 column of the targets
 table comes from it unless a row names the ninth pass.
 
 The ninth full pass (`runs/ninth_pass.rst`) started from a clean checkout of
-commit db3f956 and was not moved forward. On this session's machine it
+commit db3f956 and was not moved forward. On the eighth pass's faster machine it
 reached its final database in 167 min of stages (detailed route 59 min, the
 post-route repair with its whole second route 75 min), inside the four hours
 aimed at for A0. `make` then stopped at the final timing report, which did
