@@ -146,7 +146,7 @@ proc eco_swap_hold {margin_ps prefix mode {setup_ps 20}} {
       lassign $item cell pin
       set master [get_property $cell ref_name]
       if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
-      set inst [$block findInst $name]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       if {$mode eq "shift"} {
         if {![eco_feeds_scan_only $pin 0]} continue
@@ -816,7 +816,9 @@ proc eco_swap_transition {prefix {hold_floor_ps ""}} {
       if {$pin eq ""} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
-      set dbnet [$block findNet [get_full_name $net]]
+      # The database's name of a net or cell escapes its brackets, so it is looked up from the timer's object, not
+      # by the timer's name
+      set dbnet [sta::sta_to_db_net $net]
       if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         if {[catch {set cell [get_cells -of_objects $driver]}]} continue
@@ -840,7 +842,7 @@ proc eco_swap_transition {prefix {hold_floor_ps ""}} {
       } else {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
       if {$hold_floor_ps ne "" && [get_property $driver slack_min] < $hold_floor_ps} {
         incr held
@@ -855,6 +857,63 @@ proc eco_swap_transition {prefix {hold_floor_ps ""}} {
       $held kept for hold"
     incr total $swapped
     if {$swapped == 0} break
+  }
+  return $total
+}
+
+# Setup repair by threshold swap
+# On the worst path to each endpoint with less setup slack than margin_ps, the gates and buffers with an LVT master
+# take their SLVT twin, slowest stage first, at most two a path in a pass: a twin has the same footprint and pins
+# (eco_footprint), so nothing moves and the routed wires stand. Registers, clock gates and latches keep their
+# masters, clock nets are not touched, and a cell whose output has less hold slack than hold_floor_ps keeps its
+# master, since the faster twin takes a few ps off every path through it. Repeated while a pass swaps, at most six
+# passes. Returns the count of cells swapped.
+proc eco_swap_setup {prefix margin_ps hold_floor_ps} {
+  set total 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    # The paths are read whole before any swap, since a swap makes the paths found before it unreadable
+    set picks [dict create]
+    set ends 0
+    foreach path [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      incr ends
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous ne ""} {
+          lappend stages [list [expr {$arrival - $previous}] $pin]
+        }
+        set previous $arrival
+      }
+      set picked 0
+      foreach stage [lsort -real -decreasing -index 0 $stages] {
+        if {$picked == 2} break
+        set pin [lindex $stage 1]
+        if {[catch {set cell [get_cells -of_objects $pin]}] || $cell eq ""} continue
+        set master [get_property $cell ref_name]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} continue
+        set name [get_full_name $cell]
+        if {[dict exists $picks $name]} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set dbnet [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} continue
+        if {[get_property $pin slack_min] < $hold_floor_ps} continue
+        set lib_cell [lindex [get_lib_cells -quiet */$twin] 0]
+        if {$lib_cell eq ""} continue
+        dict set picks $name [list $cell $lib_cell]
+        incr picked
+      }
+    }
+    foreach item [dict values $picks] {
+      replace_cell {*}$item
+    }
+    puts "$prefix: setup pass $pass, $ends endpoints under $margin_ps ps, [dict size $picks] cells swapped from LVT to SLVT"
+    incr total [dict size $picks]
+    if {![dict size $picks]} break
   }
   return $total
 }

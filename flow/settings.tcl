@@ -175,6 +175,10 @@ set route_slew_margin_pct 30
 # 20 pins over 150 ps: most such drivers are SLVT already.
 set route_swap_margin_pct 3
 set route_swap_hold_floor_ps [expr {$route_hold_margin_ps + 5}]
+# The same session gives the slowest LVT gates on each path with less setup slack than this their SLVT twins
+# (eco_swap_setup). The flow's extraction of the ninth pass's final route read the same worst setup slack as
+# sign-off's (-0.50 ps on one endpoint), so a few ps serve.
+set route_swap_setup_margin_ps 3
 
 # Slow and fast corners in one session; the macros' typical view serves both
 # With gates_timed, the clock gates pass their clock in the shift mode (gate_timed_lib)
