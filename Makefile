@@ -382,7 +382,7 @@ eco/constraints/%.sdc: constraints/%.sdc eco/constraints/b0_sdc.tcl
 	tclsh eco/constraints/b0_sdc.tcl $< $@
 
 $(B0_BUILD)/b0.stamp: eco/b0_shift.tcl eco/b0.tcl eco/b0_finish.tcl eco/b0_settings.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_full_route.tcl \
-  flow/eco_zone.tcl \
+  flow/eco_zone.tcl flow/route_swap.tcl \
   flow/eco_round.tcl flow/extract.tcl $(SETTINGS) $(B0_SDC) $(BUILD)/final.odb FORCE
 	$(call stamp,openroad -version)
 
@@ -411,13 +411,18 @@ define b0_round
 	  || { echo "b0: round $(1) left $$left nets or routing violations after its last route"; exit 1; }
 endef
 
-# The second round repairs, on the first one's extraction, what the first one's estimates missed
+# The second round repairs, on the first one's extraction, what the first one's estimates missed; the threshold
+# swaps of flow/route_swap.tcl then mend, on the second round's own extraction, what its route moved
 $(B0_BUILD)/final.odb: $(B0_BUILD)/b0.stamp
 	@mkdir -p $(B0_LOGS); echo "$$(date +%s) start b0" >> $(LOGS)/stage_times.txt
 	$(call b0_round,1,$(BUILD)/final.odb)
 	BUILD_DIR=$(B0_BUILD) FROM=round1 $(OPENROAD) flow/extract.tcl > $(B0_LOGS)/extract_round1.log 2>&1 \
 	  || { tail -n 5 $(B0_LOGS)/extract_round1.log; exit 1; }
 	$(call b0_round,2,$(B0_BUILD)/round1.odb)
+	BUILD_DIR=$(B0_BUILD) FROM=round2 $(OPENROAD) flow/extract.tcl > $(B0_LOGS)/extract_round2.log 2>&1 \
+	  || { tail -n 5 $(B0_LOGS)/extract_round2.log; exit 1; }
+	BUILD_DIR=$(B0_BUILD) FROM=round2 SDC=eco/constraints/func.sdc $(OPENROAD) flow/route_swap.tcl 2>&1 \
+	  | tee $(B0_LOGS)/b0_swap.log | { grep -E '^route_swap:|^worst|ERROR|Error' || true; }
 	BUILD_DIR=$(B0_BUILD) ROUND=2 $(OPENROAD) eco/b0_finish.tcl 2>&1 | tee $(B0_LOGS)/b0_finish.log \
 	  | { grep -E 'DPL-|ERROR|Error' || true; }
 	@echo "$$(date +%s) end b0" >> $(LOGS)/stage_times.txt

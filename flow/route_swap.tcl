@@ -5,7 +5,9 @@
 # 0.6% over 150 ps at SS in sign-off (runs/eco_full_route.rst). A driver's threshold twin has the same footprint and
 # pins, so these swaps move nothing and the routed wires stand; a pin whose driver has no such twin (a register, or
 # an SLVT cell) stays as it is and is counted. Drivers with less hold slack than the floor keep their masters.
-# Environment: FROM (checkpoint, written back; its SPEF lies beside it).
+# B0 runs the same session after its last round's route, on its own constraints.
+# Environment: FROM (checkpoint, written back; its SPEF lies beside it); SDC (the functional constraints,
+# constraints/func.sdc unless given).
 source flow/settings.tcl
 source flow/eco_route.tcl
 set_thread_count $threads
@@ -18,7 +20,9 @@ source $platform/setRC.tcl
 read_spef -corner ss $build_dir/$::env(FROM).spef
 read_spef -corner ff $build_dir/$::env(FROM).spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set sdc constraints/func.sdc
+if {[info exists ::env(SDC)]} { set sdc $::env(SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The worst slacks are read off the worst paths: after replace_cell, report_worst_slack -max read -825.69 ps on the
@@ -35,11 +39,11 @@ proc route_swap_figures {when} {
 }
 route_swap_figures "before the swaps"
 # The swaps aim under the constraints' limit by a margin, for the step from the flow's extraction to sign-off's
-set in [open constraints/func.sdc]
+set in [open $sdc]
 set sdc_text [read $in]
 close $in
 if {![regexp -line {^set_max_transition\s+([\d.]+)\s+\[current_design\]} $sdc_text -> sdc_limit_ps]} {
-  error "route_swap: no set_max_transition on the design in constraints/func.sdc"
+  error "route_swap: no set_max_transition on the design in $sdc"
 }
 set limit_ps [expr {$sdc_limit_ps * (1.0 - $route_swap_margin_pct / 100.0)}]
 set_max_transition $limit_ps [current_design]
