@@ -124,3 +124,48 @@ B0
 B0's first round started by hand on a copy of the pass's build folder
 (``make b0``) and was stopped in its first shift session, to free the
 machine for the probe above; B0 has no result from this pass.
+
+The swap session's miss, and the layout with the swaps
+------------------------------------------------------
+
+The swap session had found no driver to swap because it never looked at the
+nets of those two pins: it looked each net up in the database by the timer's
+name, and the database's names escape their brackets
+(``u_ctx.resident_entry\[62\].gate.enable``), so every bracketed net was
+skipped. Both pins lie on that net, driven by ``_96562_`` (AO21x1, LVT), whose
+hold slack is 187 ps. From 8c05c47 the session looks nets and cells up from the
+timer's objects (``sta::sta_to_db_net``, ``sta::sta_to_db_inst``), and then
+swaps, on each path with less than 3 ps of setup slack, the two slowest LVT
+gates to their SLVT twins (``eco_swap_setup``). Like the transition swaps, these
+keep footprint and pins, so no wire moves.
+
+Run by hand on a copy of the pass's repaired database and its extraction
+(``flow/route_swap.tcl``, 4 threads), then ``flow/finish.tcl`` and
+``flow/stream.py``::
+
+    route_swap: before the swaps
+    worst slack max -0.50
+    worst slack min 5.04
+    route_swap: pass 1, 2 pins over the transition limit, 1 drivers swapped to a faster twin, 0 kept for hold
+    route_swap: pass 2, 0 pins over the transition limit, 0 drivers swapped to a faster twin, 0 kept for hold
+    route_swap: setup pass 1, 1 endpoints under 3 ps, 2 cells swapped from LVT to SLVT
+    route_swap: setup pass 2, 0 endpoints under 3 ps, 0 cells swapped from LVT to SLVT
+    route_swap: after the swaps
+    worst slack max 5.44
+    worst slack min 5.04
+
+In that session ``report_worst_slack -max`` read -825.69 ps after the swaps,
+while ``report_checks`` in the same session, and a new session on the written
+database, found no path under +5 ps; the session now reads its worst slacks
+off the worst paths.
+
+``signoff run signoff/edec.toml --only slack,electrical,clocks`` (1.6d) on
+the result: clocks passed; electrical (13 of 14) and slack (36 of 37) failed
+only on their rows in ``signoff/pending``, under which nothing failed any
+more, so the rows were removed (1194184). Its figures: setup +5.6 ps at SS,
+hold +0.007 ps (``scan_shift`` at FF, ``ahb_hwdata[23]`` to
+``u_regs.pic_height[7]/D``, as in the pass's whole run). The project's eight
+own checks (``check-layout`` and the rest, with their bad-input twins) passed
+on the same database: SLVT share 1.07%, hold buffers 3.75% of the
+standard-cell area. The other checks of sign-off did not run on it; they
+run in the tenth pass (``tenth_pass.rst``).
