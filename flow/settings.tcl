@@ -172,7 +172,9 @@ set route_slew_margin_pct 30
 # Threshold swaps after the post-route repair's route (route_swap.tcl): they aim 3% under the transition limit, and
 # leave a driver whose output has less hold slack than the post-route hold margin and 5 ps for the faster twin as it
 # is. On the seventh pass's first route (before any repair; runs/eighth_pass.rst) they found 3 LVT drivers among
-# 20 pins over 150 ps: most such drivers are SLVT already.
+# 20 pins over 150 ps; that count came before the lookup by the timer's objects (8c05c47), when every net with a
+# bracketed name was skipped, so it undercounts. On the ninth pass's repaired layout the fixed lookup found the LVT
+# driver of both pins over 150 ps (runs/ninth_pass.rst).
 set route_swap_margin_pct 3
 set route_swap_hold_floor_ps [expr {$route_hold_margin_ps + 5}]
 # The same session gives the slowest LVT gates on each path with less setup slack than this their SLVT twins
