@@ -54,6 +54,10 @@ So the swaps stay in the flow for the few LVT drivers they find, but they do
 not stand in for a margin: the post-route repair's slew margin went from 20%
 to 30% (``route_slew_margin_pct`` in ``flow/settings.tcl``).
 
+This probe ran before the lookup fix of 8c05c47: the session then skipped
+every net with a bracketed name, so its count of drivers swapped is a floor,
+and the drivers of those skipped pins were not read (``ninth_pass.rst``).
+
 Probe 2: pins over a limit at SS
 --------------------------------
 
