@@ -87,7 +87,8 @@ start = "build/edec/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the B0 ECO may only add and resize data-path cells and move a few placed cells"
 
-# At most 2% of A0's 62,647 placed standard cells may move
+# At most 2% of A0's placed standard cells may move: 61,935 on the final database of the tenth pass, fill and taps
+# left out (scripts/hold_buffers.tcl counts them so), which is fewer than the second pass's 62,647
 [[goal]]
 figure = "cells_moved"
-max = 1252
+max = 1238
