@@ -2,16 +2,16 @@ name,figure,value
 edec,bench_cycles,40446
 edec,bench_ideal_cycles,40447
 edec,bin_rate,1.00002
-edec,cell_area_um2,8310.13
+edec,cell_area_um2,8420.42
 edec,core_area_um2,22452.7
 edec,die_area_um2,23792.2
 edec,excepted_endpoints,392
 edec,exceptions,11
-edec,hold_slack_ns,0.000937
+edec,hold_slack_ns,7e-06
 edec,max_delays_ns,1.176
 edec,period_ns,1.176
-edec,power_mw,94.2649
-edec,setup_slack_ns,0.01068
+edec,power_mw,94.2334
+edec,setup_slack_ns,0.0056
 edec,synth_cells,53747
 edec,timed_endpoints,35166
-edec,wire_length_um,443222
+edec,wire_length_um,444348
