@@ -117,3 +117,7 @@ A second local ``.ci/run`` on commit 4bcac21 (clean clone, empty HOME,
 On the faster machine of the eighth and ninth passes, ``.ci/run`` on a clean
 clone of commit b6b9c2a, with an empty ``HOME`` and the machine otherwise
 idle, passed in 178 s (the mutant check, the longest, 176 s).
+
+On the same machine, ``.ci/run`` on a clean clone of commit 5796c1d, with an
+empty ``HOME`` and ``nice`` 5, beside B0's whole detailed route at 14 threads
+(the tenth pass), passed in 18 min 16 s.
