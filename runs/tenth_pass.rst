@@ -157,9 +157,12 @@ What is thin or open
 
 * ``scan_shift`` hold at FF passes by 0.007 ps, on a path from the
   ``ahb_hwdata[23]`` port, whose shift-mode input delay counts from a core
-  register's clock, into ``u_regs.pic_height[7]/D``; the flow's shift-mode
-  repair had left +8.0 ps on the first route's extraction. Why the flow and
-  sign-off differ by 8 ps on this path was not traced.
+  register's clock, into ``u_regs.pic_height[7]/D``. The flow's shift-mode
+  repair had left +8.0 ps on the first route's extraction; the flow's final
+  report, on the extraction of the whole route after the repair, reads
+  +0.6 ps, so the whole route took most of that margin, as it did in the
+  ninth pass. B0's shift session read -4.99 ps at FF before its repair, the
+  same path with B0's 5 ps more of hold uncertainty.
 * Skew at the port registers, 30 ps in the architecture: missed (row
   ``target:port_skew`` of ``signoff/pending``, with the cause read on this
   layout).
