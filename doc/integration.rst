@@ -3,19 +3,21 @@ edec integration notes
 
 ``edec`` is the entropy decoder of one decoder core, and the SoC places it
 twice, once in each core. It is a flat hard macro in ASAP7 with a die of
-187.488 x 126.900 um, 62,647 placed standard cells and 18 SRAM macros. The
+187.488 x 126.900 um, 61,935 standard cells (fill and taps left out) and 18
+SRAM macros. The
 core clock ``clk`` runs at 850 MHz and the AHB-Lite clock ``ahb_hclk`` at
 400 MHz, asynchronous to it. Both copies use the same views, whose files and
 make target are listed in "edec hand-off views". What the ports do is given in
 "edec interface". This note gives what the top needs to place, clock, time,
 reset, test and supply the block.
 
-The figures come from the second full pass of A0 at commit c8d4b27. Timing,
-power and drop are those of its whole sign-off run (run 2 of the run record
-"Second full pass", ``make signoff`` at c8d4b27), and the pin tables and port
-timing are read from its final database and from the Liberty views that
-``make views`` wrote from it. All of them will be refreshed from the final
-pass, and B0's from its own run.
+The figures come from the tenth full pass of A0 at commit 1194184, which
+signed off. Timing, clock arrivals, power and drop are those of its whole
+sign-off run (run 5 of the run record "Tenth full pass: A0 signed off"), and
+the pin tables and port timing are read from its final database and from
+Liberty views written from it by the commands of ``make views`` (run by hand
+on that database, since its ``make signoff`` was still in B0). B0's figures
+will come from its own run.
 
 Placement
 ---------
@@ -45,24 +47,29 @@ feeds a tree inside the block, and the top must balance its own tree to the
 block's insertion delay, so that its flops at the ports are clocked together
 with the block's port registers. The mean arrival is the one that the block's
 port budgets count from. The range is that of the Liberty view's clock-tree
-paths, derates included.
+paths (rising edge), derates included.
 
 ==============  ======  ================  ====================  ===========
 clock port      corner  mean arrival      range in the view     input cap
 ==============  ======  ================  ====================  ===========
-``clk``         SS      279 ps            210 to 303 ps         18.8 fF
-``clk``         TT      211 ps            164 to 234 ps         19.2 fF
-``clk``         FF      173 ps            137 to 198 ps         19.8 fF
-``ahb_hclk``    SS      130 ps            101 to 121 ps         13.7 fF
-``ahb_hclk``    TT      97 ps             79 to 93 ps           14.0 fF
-``ahb_hclk``    FF      78 ps             66 to 77 ps           14.6 fF
+``clk``         SS      315 ps            141 to 347 ps         18.3 fF
+``clk``         TT      235 ps            113 to 266 ps         18.7 fF
+``clk``         FF      191 ps            96 to 220 ps          19.2 fF
+``ahb_hclk``    SS      338 ps            310 to 330 ps         8.7 fF
+``ahb_hclk``    TT      256 ps            238 to 253 ps         8.8 fF
+``ahb_hclk``    FF      208 ps            196 to 208 ps         9.1 fF
 ==============  ======  ================  ====================  ===========
 
-The two columns count different things. The mean is taken over every
-register of the tree, as the sign-off run measured it, and the range is the
-clock-tree path that ``write_timing_model`` puts in the view. On ``ahb_hclk``
-the mean lies above that range. In ``scan_shift`` the mean arrival of
-``scan_clk`` is 274 ps at SS, 207 ps at TT and 170 ps at FF.
+The two columns count different things. The mean is taken over the port
+registers of each clock (472 on ``clk``, 208 on ``ahb_hclk``), as the sign-off
+run's port-skew items measured it, and the range is the clock-tree path that
+``write_timing_model`` puts in the view, whose low end on ``clk`` is the SRAM
+macros' clock, which the tree gives early by design. On ``ahb_hclk`` the mean
+lies above that range. In ``scan_shift`` the mean arrival of ``scan_clk`` at
+its 695 port registers is 316 ps at SS, 236 ps at TT and 191 ps at FF. The
+port registers' skew from the mean is 50.7 ps at SS on ``clk``: the
+reconstruction output registers behind their clock gate arrive early (the
+README's targets table).
 
 Port timing
 -----------
@@ -83,10 +90,10 @@ figures bound the change at the pin after the edge, into 5 fF.
 
 .. include:: integration_boundary.rst
 
-For example, a ``bs_data`` bit at SS must reach its pin 31 ps before the
-rising edge at ``clk``, so the top has 1,145 ps from that edge to its pin, and
-must hold it 166 ps after the edge. The large hold figures follow from the
-insertion delay, since the input registers see the edge about 280 ps after the
+For example, a ``bs_data`` bit at SS must reach its pin 15 ps before the
+rising edge at ``clk``, so the top has 1,161 ps from that edge to its pin, and
+must hold it 213 ps after the edge. The large hold figures follow from the
+insertion delay, since the input registers see the edge about 315 ps after the
 pin. ``test_mode`` and ``scan_en`` are held at 0 in ``func``, and the scan
 outputs are then constant 0, so the views have no arcs for them.
 ``scripts/boundary_table.py`` writes these tables from the Liberty views
@@ -161,11 +168,11 @@ whole length.
 ==========  ==========================  ============
 rail        drop inside the block (TT)  left for the top
 ==========  ==========================  ============
-``VDD``     1.66% (11.6 mV)             0.34% (2.4 mV)
-``VSS``     1.53% (10.7 mV)             0.47% (3.3 mV)
+``VDD``     1.30% (9.1 mV)              0.70% (4.9 mV)
+``VSS``     1.18% (8.3 mV)              0.82% (5.7 mV)
 ==========  ==========================  ============
 
-The block's drop is the sign-off run's static analysis at 94.1 mW, the
+The block's drop is the sign-off run's static analysis at 94.2 mW, the
 workload's power at TT with 1.5 mW for each SRAM macro, at 0.7 V. The drops of
 the levels add, so the top's grid from its bumps to each copy's M9 straps must
 stay within the 2% of each rail less the block's own drop, the last column
@@ -194,15 +201,15 @@ setup                          met at 850 MHz, 35 ps           the same
 function and ports             RTL frozen                      the same, proved equivalent
 pins, outline, macros,         as placed and routed            unchanged
 clock tree, power grid
-standard cells                 62,647 placed                   A0's, at most 1,252 of them
+standard cells                 61,935 placed                   A0's, at most 1,238 of them
                                                                moved, with hold buffers added
                                                                and data-path cells resized
-hold buffers                   6,616, 5.79% of the             A0's and B0's together under
+hold buffers                   4,332, 3.75% of the             A0's and B0's together under
                                standard-cell area              10%
 =============================  ==============================  ==============================
 
 A0's hold-buffer count and share come from ``make check-hold-buffers`` on the
-final database of the second pass. The limits of B0 are derived in "edec
+final database of the tenth pass. The limits of B0 are derived in "edec
 specification", section "Hold and the B0 stepping".
 
 For the top, the LEF abstract and the pin tables of B0 equal A0's, and the

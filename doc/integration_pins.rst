@@ -1,9 +1,9 @@
-.. Written by scripts/pin_tables.tcl from the final database of commit c8d4b27. Do not edit.
+.. Written by scripts/pin_tables.tcl from the final database of commit 1194184. Do not edit.
 
 Pins
 ----
 
-The tables below are read from the final database of commit c8d4b27. Positions are the pin's
+The tables below are read from the final database of commit 1194184. Positions are the pin's
 centre in um from the die's south-west corner, along the west and east edges from the south and along
 the south edge from the west. Each pin is a rectangle on the die edge, and the LEF abstract gives its
 exact shape. The north edge has no pins.

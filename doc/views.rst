@@ -44,6 +44,10 @@ the slow corner's clock-to-output. The models keep the block's 5% derates and
 the 10% on the macros, whose Liberty is typical only, so the macro paths in
 them are estimates.
 
-On the final database of the second full pass (commit c8d4b27), the SS and
-FF sessions of ``make views`` report +15.9 ps of setup and -1.9 ps of hold in
-``func``, which are the whole sign-off run's figures.
+On the final database of the tenth full pass (commit 1194184), the SS and FF
+sessions of ``make views``, run by hand with its commands, report +5.0 ps of
+hold at FF and +19.9 ps at SS in ``func``, as the whole sign-off run does, and
++15.4 ps of setup at SS against sign-off's +5.6 ps. The setup figures differ
+because the model SDC leaves out ``set_driving_cell``, and the worst setup
+path starts at the ``cg_ready`` port (``cg_ready`` to
+``u_out.u_cg.u_spare_gate.u_icg/ENA``), whose driver sign-off counts.
