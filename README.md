@@ -58,8 +58,10 @@ Still open:
   `core_clk` port registers (its own bar of 58.8 ps passes). Missed in every
   pass; a row of `signoff/pending` (project key `target:port_skew`).
 * **Release 1.0** (both revisions signed off from one clean rebuild, views,
-  tag) has not started; `doc/views.rst` and `doc/integration.rst` still quote
-  the second pass.
+  tag) has not started. `doc/integration.rst` and `doc/views.rst` now quote
+  A0 of the tenth pass; their Liberty figures come from views written by the
+  commands of `make views`, run by hand on that pass's final database. No B0
+  view has been built.
 * Hold margins at sign-off are thin: `scan_shift` hold at FF passes by
   0.007 ps (`ahb_hwdata[23]` to `u_regs.pic_height[7]/D`), `func` hold at FF
   by 5.0 ps, setup at SS by 5.6 ps.
@@ -182,7 +184,8 @@ LEF abstract, Liberty at SS, TT and FF each from a session of its own, the
 netlist with and without physical cells, SPEF, a stand-alone SDC for each
 mode, and the sign-off timing reports). `doc/views.rst` lists them and how
 they are made; `doc/integration.rst` gives the SoC team pins, clocks, port
-budgets, resets, scan and supplies. Both still quote the second pass.
+budgets, resets, scan and supplies. Both quote A0 of the tenth pass
+(commit 1194184).
 
 ### RTL freeze
 
