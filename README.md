@@ -48,9 +48,8 @@ exactly.
 Still open:
 
 * **B0** has no signed-off database. The tenth pass's B0 change was running
-  its first round's route when this commit was written; the run could not
-  finish inside the session, and its B0 figures so far are in
-  `runs/tenth_pass.rst`. From 06d7fa9, B0 ends with the same swap session on
+  its first round's route when this commit was written, and could not
+  finish before it; its B0 figures so far are in `runs/tenth_pass.rst`. From 06d7fa9, B0 ends with the same swap session on
   its own constraints after its second round's route. The `cells_moved` goal
   is now 2% of the tenth pass's 61,935 placed standard cells (1,238).
 * **Skew at the port registers** (architecture target 30 ps from the mean):
@@ -262,7 +261,7 @@ files are read where they lie.
 | `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
 | `THREADS=12`, `ROUTE_THREADS=14` | the thread count of every OpenROAD stage (8 by default) and of the two detailed routes (12 by default), each pinned so that a run repeats exactly; the passes so far ran with `THREADS=12`, the ninth and tenth with `ROUTE_THREADS=14` |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
-| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, `ROUTE_THREADS` threads), and after A0's route a session on its extraction gives the drivers of pins over the transition limit their threshold twins (`flow/route_swap.tcl`); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
+| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, `ROUTE_THREADS` threads), and after A0's route, and after B0's second round, a session on that route's extraction gives the drivers of pins over the transition limit, and the two slowest LVT gates of each path under 3 ps of setup slack, their threshold twins (`flow/route_swap.tcl`); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
 | `ECO_ZONE_UM=0.2` | the zone of the incremental route: nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
