@@ -192,7 +192,38 @@ extraction in B0's constraints)::
     b0: hold buffers 323.2 um2 of 8594.7 um2 of standard cells (3.76%)
     b0_round1: 2027 nets without wires after the ECO, 58878 signal nets' wires taken up, 2120 clock nets keep theirs
 
-Its whole route was in its first passes (20,142 violations after the first)
-when this record was committed, and B0 could not finish before then, so this
-record gives B0 no database and no sign-off. This run's commit has no swap
-session after B0's last route (added in 06d7fa9).
+Its whole route (14 threads) ended clean: 20,142, 1,545, 873, 5, 1 and 0
+violations by pass, 81.5 min in all (a CI run shared the machine during its
+first two passes), peak 27.0 GB. The second round, on the first round's
+extraction::
+
+    b0_shift: round 2, FF before repair
+    worst slack min -4.34
+    [INFO RSZ-0032] Inserted 12 hold buffers.
+    worst slack min 5.02                         (FF after repair; TT +9.08 and SS +15.61 ps, no repair)
+    b0: round 2, before repair
+    worst slack max 5.28
+    worst slack min 5.02
+    b0: 12 pins over the transition limit
+    b0_round2: pass 1, 12 pins over the transition limit, 3 drivers swapped to a faster twin, 0 kept for hold
+    [INFO RSZ-0034] Found 75 slew violations.
+    [INFO RSZ-0039] Resized 8 instances.
+    [INFO RSZ-0038] Inserted 109 buffers in 67 nets.
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    b0: round 2, after repair
+    worst slack max 1.95
+    worst slack min 5.02
+    b0: 0 pins over the transition limit
+    b0: 648 cells added, 134 resized, 6 of 66205 placed standard cells moved or removed (0.01%)
+    b0: hold buffers 324.1 um2 of 8604.1 um2 of standard cells (3.77%)
+    b0_round2: 131 cells added, resized or moved, 231 nets changed, 290 nets beside them, 341 wires taken off, ...
+
+So the first round's whole route moved B0's flow figures by less than A0's
+did (12 pins over 110 ps, setup and hold still above 5 ps), and the second
+round's transition repair at 15% margin took setup from +5.3 ps to +2.0 ps.
+The second round's whole route had started when this record was committed,
+and B0 could not finish before then, so this record gives B0 no final
+database and no sign-off. This run's commit has no swap session after B0's
+last route (added in 06d7fa9); 6 moved cells stand against the goal of 1,238.

@@ -47,9 +47,12 @@ exactly.
 
 Still open:
 
-* **B0** has no signed-off database. The tenth pass's B0 change was running
-  its first round's route when this commit was written, and could not
-  finish before it; its B0 figures so far are in `runs/tenth_pass.rst`. From 06d7fa9, B0 ends with the same swap session on
+* **B0** has no signed-off database. In the tenth pass, B0's first round
+  routed clean (0 violations, 81.5 min) and its second round's repair left
+  setup +2.0 ps, hold +5.0 ps and no pin over 110 ps in the flow's timing,
+  with 648 cells added, 134 resized and 6 of 66,205 moved, and hold buffers
+  at 3.77%; its second route was running when this commit was written, and
+  could not finish before it (`runs/tenth_pass.rst`). From 06d7fa9, B0 ends with the same swap session on
   its own constraints after its second round's route. The `cells_moved` goal
   is now 2% of the tenth pass's 61,935 placed standard cells (1,238).
 * **Skew at the port registers** (architecture target 30 ps from the mean):
