@@ -87,7 +87,7 @@ west, 324 east and 34 south, 8,115 of 8,115 scan flops in 16 chains.
 area (macro data inputs 765, scan inputs 2,748, crossings 359, functional
 flops 460).
 
-Sign-off, as printed (notes left out)::
+Sign-off, as printed (notes left out; the lock line paraphrased)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   lock         (no lock folder beside the checkout, so nothing was compared)
