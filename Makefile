@@ -365,7 +365,15 @@ check-hold-buffers-bad: $$(DB)
 	fi
 	@grep -m 1 '^FAIL hold buffers take' $(LOGS)/check_hold_buffers_bad.log \
 	  || { echo "check-hold-buffers-bad: the check failed for another reason"; tail -n 3 $(LOGS)/check_hold_buffers_bad.log; exit 1; }
-	@echo "check-hold-buffers-bad: the check failed, as it must"
+	DB=$(DB) OUT=$(BUILD)/hold_buffers_eco_bad.odb $(OPENROAD) tests/cases/hold_buffers_eco_bad.tcl \
+	  > $(LOGS)/hold_buffers_eco_bad.log 2>&1
+	@if DB=$(BUILD)/hold_buffers_eco_bad.odb LIMIT_PCT=$(HOLD_LIMIT) $(OPENROAD) scripts/hold_buffers.tcl \
+	    > $(LOGS)/check_hold_buffers_eco_bad.log 2>&1; then \
+	  echo "check-hold-buffers-bad: the check passed buffers named hold_<prefix>_<n> over $(HOLD_LIMIT)% of the area"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL hold buffers take' $(LOGS)/check_hold_buffers_eco_bad.log \
+	  || { echo "check-hold-buffers-bad: the check failed for another reason"; tail -n 3 $(LOGS)/check_hold_buffers_eco_bad.log; exit 1; }
+	@echo "check-hold-buffers-bad: the check failed on both bad inputs, as it must"
 
 # B0 change on the final A0 database (eco/), into build/edec_b0
 # The B0 constraints are written from A0's by eco/constraints/b0_sdc.tcl and committed with it.

@@ -99,6 +99,7 @@ module ahb_regs
   logic [31:0]            read_value;
 
   logic [1:0]             fabric_settle;
+  logic [7:0]             start_recent;
   logic                   core_running;
   logic                   core_active_synced;
   logic                   core_active;
@@ -109,8 +110,9 @@ module ahb_regs
   logic [STATUS_BITS-1:0] done_data;
 
   // Core side
-  logic [2:0]             core_settle_count;
+  logic [3:0]             core_settle_count;
   logic                   core_settled;
+  logic                   core_accepting;
   logic                   fabric_running;
   logic                   start_arrival;
   logic [CONFIG_BITS-1:0] start_data;
@@ -131,13 +133,25 @@ module ahb_regs
   // stages of the done toggle (7.5 ns). The fabric waits two fabric cycles
   // (5 ns), longer than the three core stages of the start toggle (3.5 ns),
   // and no later than the first START that can follow the reset.
+  //
+  // The fabric can still take a START for up to three fabric cycles after
+  // the core reset began, before it sees the core's flag fall, and drops it
+  // then. The core therefore takes start toggles only from five cycles after
+  // its flag rises. Such a stale toggle arrives by the eleventh core cycle
+  // after the reset began, and the first START that follows the flag's rise
+  // arrives seven cycles after that rise at the earliest, so two cycles are
+  // left on each side with one late synchronizer stage.
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       core_settle_count <= '0;
       core_settled <= 1'b0;
-    end else if (!core_settled) begin
+      core_accepting <= 1'b0;
+    end else if (!core_accepting) begin
       core_settle_count <= core_settle_count + 1'b1;
-      core_settled <= &core_settle_count;
+      if (core_settle_count == 4'd7)
+        core_settled <= 1'b1;
+      if (core_settle_count == 4'd12)
+        core_accepting <= 1'b1;
     end
   end
 
@@ -171,7 +185,7 @@ module ahb_regs
     .send_data     ({pic_width, pic_height, ctu_x, ctu_y, inter}),
     .held_data     (start_data),
     .receive_clk   (clk),
-    .receive_rst_n (rst_core_n),
+    .receiver_running(core_accepting),
     .sender_running(fabric_running),
     .arrival       (start_arrival),
     .in_flight     ()
@@ -228,7 +242,7 @@ module ahb_regs
     .send_data     ({slice_status, slice_ctus, slice_bins_next, slice_cycles_next, slice_stalls_next}),
     .held_data     (done_data),
     .receive_clk   (ahb_hclk),
-    .receive_rst_n (ahb_hresetn),
+    .receiver_running(fabric_settle[1]),
     .sender_running(core_running),
     .arrival       (done_arrival),
     .in_flight     (done_in_flight)
@@ -261,10 +275,22 @@ module ahb_regs
     end
   end
 
+  // A START taken just before a fabric reset can still reach the core, and
+  // it shows in the core's activity flag only some cycles later. A START is
+  // therefore remembered for eight fabric cycles, through a fabric reset,
+  // which covers the six cycles that the flag takes with both synchronizers
+  // late. A core reset drops every such START, so it clears them.
+  always_ff @(posedge ahb_hclk) begin
+    if (!core_running)
+      start_recent <= '0;
+    else
+      start_recent <= {start_recent[6:0], start_request && ahb_hresetn};
+  end
+
   // After a fabric reset the core may still be finishing a slice. STATUS
   // shows it busy until that slice's status has arrived, and the status is
   // dropped because this side did not request the slice.
-  assign busy = core_running && (pending || (draining && (core_active || done_in_flight)));
+  assign busy = core_running && (pending || (draining && (core_active || done_in_flight || |start_recent)));
   assign start_request = write_phase && (write_address == ADDRESS_CTRL) && ahb_hwdata[0] && !busy && core_running;
   assign record = done_arrival && pending;
 
@@ -322,7 +348,7 @@ module ahb_regs
     else
       pending_next = pending;
 
-    busy_next = core_running && (pending_next || (draining && (core_active || done_in_flight)));
+    busy_next = core_running && (pending_next || (draining && (core_active || done_in_flight || |start_recent)));
   end
 
   always_ff @(posedge ahb_hclk) begin
@@ -349,7 +375,7 @@ module ahb_regs
       ctu_y <= ctu_y_next;
       inter <= inter_next;
       pending <= pending_next;
-      if (!core_running || (!core_active && !done_in_flight))
+      if (!core_running || (!core_active && !done_in_flight && !(|start_recent)))
         draining <= 1'b0;
       last_status <= last_status_next;
       last_ctus <= last_ctus_next;

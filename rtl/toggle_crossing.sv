@@ -1,7 +1,8 @@
 // Held data and a toggle from one clock domain into another. The sender flips
 // the toggle and holds the data, and the receiver sees an arrival when the
-// synchronized toggle changes. While either side is in reset the change is
-// taken as seen without an arrival, so a one-sided reset raises no event.
+// synchronized toggle changes. Until both sides are running again after a
+// reset, a change is taken as seen without an arrival, so a one-sided reset
+// raises no event.
 module toggle_crossing #(
   parameter int WIDTH = 1
 ) (
@@ -15,7 +16,7 @@ module toggle_crossing #(
 
   // Receiving side
   input  logic             receive_clk,
-  input  logic             receive_rst_n,
+  input  logic             receiver_running,
   input  logic             sender_running,
   output logic             arrival,
   output logic             in_flight
@@ -64,7 +65,7 @@ module toggle_crossing #(
     toggle_seen <= toggle_arrived;
   end
 
-  assign arrival = receive_rst_n && sender_running && (toggle_arrived != toggle_seen);
+  assign arrival = receiver_running && sender_running && (toggle_arrived != toggle_seen);
   assign in_flight = (toggle_synced != toggle_arrived) || (toggle_arrived != toggle_seen);
 
 endmodule

@@ -1,6 +1,7 @@
 # Hold buffers of an edec database, by count and area against the standard cells and by the endpoint they serve
 # Environment: DB (any placed or later database), LIMIT_PCT (most share of the standard-cell area), OUT (optional
-# report file), PATTERN (optional instance name pattern of the hold buffers, hold* by default).
+# report file), PATTERNS (optional instance name patterns of the hold buffers; by default the repair's hold<n> and
+# the ECO's hold_<prefix>_<n>).
 
 foreach variable {DB LIMIT_PCT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "hold_buffers: $variable is not set" }
@@ -8,8 +9,8 @@ foreach variable {DB LIMIT_PCT} {
 if {![string is double -strict $::env(LIMIT_PCT)]} { error "hold_buffers: LIMIT_PCT $::env(LIMIT_PCT) is not a number" }
 if {![file exists $::env(DB)]} { error "hold_buffers: no database $::env(DB)" }
 set limit_pct $::env(LIMIT_PCT)
-set pattern {hold[0-9]*}
-if {[info exists ::env(PATTERN)] && $::env(PATTERN) ne ""} { set pattern $::env(PATTERN) }
+set patterns {hold[0-9]* hold_*_[0-9]*}
+if {[info exists ::env(PATTERNS)] && $::env(PATTERNS) ne ""} { set patterns $::env(PATTERNS) }
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -31,7 +32,12 @@ foreach inst [$block getInsts] {
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
   incr cell_count
   set cell_area [expr {$cell_area + [area $inst]}]
-  if {[string match $pattern [$inst getName]]} { lappend hold_buffers $inst }
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      lappend hold_buffers $inst
+      break
+    }
+  }
 }
 if {$cell_count == 0} { error "hold_buffers: no standard cells in $::env(DB)" }
 
@@ -186,7 +192,7 @@ set hold_area 0.0
 foreach class $classes { set hold_area [expr {$hold_area + $class_area($class)}] }
 set share [expr {100.0 * $hold_area / $cell_area}]
 set lines {}
-lappend lines "hold_buffers: $::env(DB), instances matching $pattern"
+lappend lines "hold_buffers: $::env(DB), instances matching [join $patterns {, }]"
 lappend lines [format "standard cells  %d, %.1f um2 (fill and taps left out)" $cell_count $cell_area]
 lappend lines [format "%-34s %8s %10s %7s" class buffers "area um2" share]
 foreach class $classes {

@@ -4,7 +4,8 @@ read_db $::env(DB)
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match {hold[0-9]*} [$inst getName]]} continue
+  set name [$inst getName]
+  if {![string match {hold[0-9]*} $name] && ![string match {hold_*_[0-9]*} $name]} continue
   $inst swapMaster $master
   incr swapped
 }
