@@ -106,8 +106,10 @@ START of their slice. A slice starts on a new word, ``bs_data[127]`` is the
 first bit of a word, and ``bs_last`` marks the last word of a slice. The words
 of a slice are decoded after its START. When a slice ends, its remaining words
 up to and including the one with ``bs_last`` are taken and dropped, so the next
-slice begins with the word after it. The stream DMA has already removed start
-codes and emulation-prevention bytes.
+slice begins with the word after it. A slice that ends before its ``bs_last``
+word still needs the word after its last bit, so the stream DMA must not hold
+back the words of a slice until that slice ends. The stream DMA has already
+removed start codes and emulation-prevention bytes.
 
 Each of the ``se_`` and ``cg_`` ports carries its words in decoding order. The
 order between the two ports is free, so a ``cg_`` word can be transferred before
@@ -123,8 +125,8 @@ Registers
 The register file sits on ``ahb_hclk``. Every access is taken as a 32-bit
 word access, whatever ``ahb_hsize`` says, and address bits 1 and 0 are
 ignored. The slave inserts no wait states (``ahb_hreadyout`` is always 1) and
-always answers OKAY (``ahb_hresp`` is 0). Unmapped addresses read as 0 and
-ignore writes.
+always answers OKAY (``ahb_hresp`` is 0). Unmapped addresses, and bits outside
+the fields, read as 0 and ignore writes.
 
 =======  ============  ======  =======================================================
 offset   name          access  fields
@@ -142,8 +144,13 @@ offset   name          access  fields
 0x014    IRQ_STATUS    RW1C    [0] slice done, [1] slice ended with an error status
 0x018    IRQ_ENABLE    RW      [1:0], enables for IRQ_STATUS
 0x01C    BIN_COUNT     RO      bins decoded in the last slice
-0x020    CYCLE_COUNT   RO      core cycles from the start to the end of the last slice
-0x024    STALL_COUNT   RO      cycles of the last slice in which the engine waited
+0x020    CYCLE_COUNT   RO      core cycles of the last slice, from the START's arrival
+                               in the core until its SLICE_END word enters the ``se_``
+                               output buffer, engine operations + 68 when nothing waits
+0x024    STALL_COUNT   RO      cycles of the last slice in which an engine operation
+                               was held back, 60 of them during context
+                               initialisation. Waits after the last operation are
+                               not counted.
 =======  ============  ======  =======================================================
 
 On ``ahb_hresetn`` every register returns to 0, except ID and STATUS bits 1 and
@@ -173,7 +180,10 @@ they were at the START, and it uses these values for the whole slice. The
 width and height must be multiples of 8 within the limits in the table, and the
 first CTU must lie inside the picture, because the block does not check them.
 
-When a slice ends, STATUS bits 3 to 2 and 31 to 16, BIN_COUNT, CYCLE_COUNT and
+A slice end is recorded within six ``ahb_hclk`` cycles after the slice's
+SLICE_END word has entered the ``se_`` output buffer and all its ``cg_`` words
+the ``cg_`` output buffer, whether or not they have been transferred. When it
+is recorded, STATUS bits 3 to 2 and 31 to 16, BIN_COUNT, CYCLE_COUNT and
 STALL_COUNT take the slice's values in one ``ahb_hclk`` cycle. In the same
 cycle busy falls and IRQ_STATUS bit 0 is set, together with bit 1 when the
 status is not OK (1 TRUNCATED, 2 PAST_PICTURE). BIN_COUNT counts every bin of
@@ -189,7 +199,8 @@ Resets
 The core reset ``rst_n`` may fall and rise at any time, and the block
 synchronizes both edges to ``clk``. ``clk`` must run while ``rst_n`` is low,
 and ``rst_n`` must stay low over at least two rising edges of ``clk``. At
-power-on the ports are unknown until the third such edge. The fabric reset
+power-on the ports are unknown until the third such edge, and STATUS bits 1
+and 0 until six ``ahb_hclk`` cycles after ``rst_n`` falls. The fabric reset
 ``ahb_hresetn`` falls and rises in step with ``ahb_hclk`` and must be low at one
 rising edge of ``ahb_hclk`` at least. With both low the block is cleared as at
 power-on. Either reset can also come alone, at any time, including in the middle
@@ -208,7 +219,11 @@ reset alone (``rst_n`` low, ``ahb_hresetn`` high) does this:
   are emptied. The words of the interrupted slice that were taken and not yet
   decoded, or decoded and not yet sent, are lost, so the stream DMA offers that
   slice again from its first word and the reconstruction block drops what it
-  has of it.
+  has of it. From just after the third edge until ``bs_ready`` rises again, the
+  stream DMA may withdraw or change its word. The words of a slice that had
+  already ended are not offered again, and a tail of it that was still being
+  dropped is forgotten, so the stream DMA goes on from the first word after its
+  ``bs_last`` word.
 * The registers keep their values. From six ``ahb_hclk`` cycles after ``rst_n``
   falls at the latest, STATUS bit 1 reads 1 and busy reads 0. A reset of a few
   edges can be over by then. The interrupted slice changes no status field or
@@ -247,6 +262,8 @@ Where requests meet
        the next START.
    * - START while busy or while the core is in reset
      - Ignored, with an OKAY response.
+   * - START in the ``ahb_hclk`` cycle in which a slice end is recorded
+     - Ignored, since busy is still 1 in that cycle and falls at its end.
    * - read of a register right after a write to it
      - Returns the value written.
    * - slice end and a write of 1 to the same IRQ_STATUS bit in one cycle

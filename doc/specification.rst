@@ -47,9 +47,10 @@ The decoder counts the bits that have entered its 9-bit offset register since
 the slice started, the first 9 included (``bits_read``). After each engine
 operation (defined below), if ``bits_read`` exceeds 128 times the number of
 words in the slice, the slice ends with status ``TRUNCATED``. Words that the
-operation completed are still sent. If the last CTU of the picture ends with
-``end_of_slice_flag`` equal to 0, the slice ends with status ``PAST_PICTURE``.
-Otherwise it ends with status ``OK``.
+operation completed, and those that follow it before the next bin, are still
+sent. If the last CTU of the picture ends with ``end_of_slice_flag`` equal to
+0, the slice ends with status ``PAST_PICTURE``, and ``TRUNCATED`` takes
+precedence over it. Otherwise it ends with status ``OK``.
 
 Arithmetic decoding engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,7 +62,9 @@ renormalization by the leading-zero count of section 4.4). Only the
 probability estimate and the LPS range differ.
 
 The engine state is a 9-bit ``range`` and a 9-bit ``offset``. At the start of a
-slice, ``range`` is 510 and ``offset`` is the first 9 bits of the slice.
+slice, ``range`` is 510 and ``offset`` is the first 9 bits of the slice. A
+slice whose first 9 bits are 510 or 511 gives words that are not specified,
+but it ends, and the next slice is not affected.
 
 A context model holds two estimates of the probability that the bin is 1,
 ``pa`` and ``pb``, each a 14-bit unsigned fraction of 16384. A context-coded
@@ -285,7 +288,7 @@ The diagonal order of a rectangle of ``W`` by ``H`` cells lists, for
 smallest. Reverse diagonal order is that list backwards. Groups use it over the
 region's groups and positions over the 16 cells of the group. The magnitude of
 a coefficient is 0 without ``sig``, 1 without ``gt1``, 2 without ``gt2`` and
-``3 + remainder`` otherwise, and the sign bin gives its sign.
+``3 + remainder`` otherwise, and a sign bin of 1 makes it negative.
 
 Coefficient contexts use a template of five positions: (x + 1, y), (x + 2, y),
 (x, y + 1), (x, y + 2) and (x + 1, y + 1), in transform-unit coordinates. Each
@@ -323,13 +326,14 @@ type        name             fields (bit ranges)
 ==========  ===============  =====================================================
 
 A CTU word is sent when its CTU starts. The MVD word of an inter CU is sent
-before its CU word. Fields of a syntax element that the CU does not code are 0.
-The ``cg_`` port carries one 256-bit word per group of the region, in the
-order decoded, with the coefficient at (x, y) of the group in bits
-``16 * (4 * y + x) + 15`` down to ``16 * (4 * y + x)``. Each port keeps its own
-order, and the order between the two ports is free. The reconstruction block
-matches them by counting, since a TU word gives the number of groups that
-follow on ``cg_``.
+before its CU word. Inferred values (intra, cbf_root) are sent as inferred,
+and other fields that the CU does not code are 0. The ``cg_`` port carries one
+256-bit word per group of the region, in the order decoded, with the
+coefficient at (x, y) of the group in bits ``16 * (4 * y + x) + 15`` down to
+``16 * (4 * y + x)`` as a 16-bit two's complement number. Each port keeps its
+own order, and the order between the two ports is free. The reconstruction
+block matches them by counting, since a TU word gives the number of groups
+that follow on ``cg_``.
 
 Units and pipeline
 ------------------
@@ -848,6 +852,10 @@ cycle after a fabric reset changes the start toggle at the edge at which the
 flag rises, and the core sees the flag first only because it takes one stage
 fewer.
 
+The ``ahb_hclk`` period must be more than 1.5 and less than 8/3 core periods
+(1.76 to 3.14 ns with ``clk`` at 850 MHz), so that both rows of the table hold.
+The ideal count of section "Throughput" holds at 850 and 400 MHz.
+
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to
 one period of the receiving clock, with the hold check removed. One period is
 safe because the synchronized toggle reaches the receiver at least a full
@@ -1171,11 +1179,12 @@ second, and in bypass runs up to ``BYPASS_LANES`` bins a cycle, 1.7 billion per
 second at two lanes. The workload run keeps the input always valid and the
 outputs always ready. For each slice it counts the cycles from the later of
 the slice's first accepted bitstream word and its START to the slice's last
-output transfer, and it adds these counts over the slices. The gap between one
-slice's end and the next START is firmware's and is not counted. The sum is
-compared with the ideal count of the decoding process, and the ideal count
-divided by the measured cycles must be at least 1.0, so any bubble between
-bins fails.
+output transfer, and it adds these counts over the slices. A START counts from
+the first ``clk`` edge after the ``ahb_hclk`` edge that ends its data phase.
+The gap between one slice's end and the next START is firmware's and is not
+counted. The sum is compared with the ideal count of the decoding process, and
+the ideal count divided by the measured cycles must be at least 1.0, so any
+bubble between bins fails.
 
 The fixed costs of a slice in the ideal count are ``CTX_INIT_CYCLES`` = 64,
 ``FILL_CYCLES`` = 4 and ``DRAIN_CYCLES`` = 4. The RTL spends them as follows
@@ -1198,8 +1207,12 @@ cycles  step
 A word's way through the input register, the FIFO and the aligner, and the
 sequencer's priming, are hidden under the initialisation. When the first word is
 accepted after the START, the count starts that much later, which is why some
-slices take a cycle less than their ideal count.
+slices take a cycle less than their ideal count. A slice that ends on an
+operation that completes a word other than ``SLICE_END`` can take one more
+cycle for each such word, since the words leave on their port one a cycle. The
+ideal count does not cover a slice that starts while words of the slice before
+are still being dropped.
 
 The workload measures 40,446 cycles against an ideal count of 40,447, so there
 is no bubble between its operations. Each of the other cases, run the same
-way, also takes at most its ideal count.
+way, also takes at most its ideal count and those extra cycles.
