@@ -115,9 +115,10 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
      - medium, high for the stale read
      - Partition, mode, transform-tree, scan-region and chroma contexts stay
        resident. Luma coefficient sets are loaded by class into two slots
-       as each coding unit starts. A load that evicts a set waits for an
-       empty write-back buffer, so no bank read overtakes a pending
-       write-back.
+       as each coding unit starts. Evicted sets go to two write-back
+       buffers, and a set that is requested while its write-back is still
+       pending loads from its buffer, so no bank read returns a stale
+       model.
      - ``+test=stalls +case=dense,skip_chroma +seed=1``, whose skipped CUs and
        one-coefficient chroma units show a stale model as a mismatch against
        the reference model

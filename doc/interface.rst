@@ -228,7 +228,10 @@ reset alone (``rst_n`` low, ``ahb_hresetn`` high) does this:
   falls at the latest, STATUS bit 1 reads 1 and busy reads 0. A reset of a few
   edges can be over by then. The interrupted slice changes no status field or
   counter and sets no IRQ_STATUS bit, however short the reset.
-* A START is ignored while STATUS bit 1 reads 1.
+* A START is ignored while STATUS bit 1 reads 1. A START written from the
+  fall of ``rst_n`` until STATUS bit 1 has fallen again is ignored too, even
+  where the register file took it before STATUS showed the reset, and no word
+  is sent for it.
 * ``bs_ready`` rises just after the third edge after ``rst_n`` rises, and a
   word offered at the fourth edge is taken. STATUS bit 1 falls within nine
   ``ahb_hclk`` cycles after ``rst_n`` rises, and a START written after that is
@@ -240,7 +243,10 @@ A fabric reset alone (``ahb_hresetn`` low, ``rst_n`` high) does this:
   ``ahb_hclk`` edge with ``ahb_hresetn`` low.
 * No slice starts because of the reset, however short it is.
 * The core finishes the slice it is decoding and sends all its words. Busy
-  reads 1 until that slice ends, and no new slice starts.
+  reads 1 until that slice ends, and no new slice starts. A START taken in the
+  last cycles before the reset counts as such a slice if the core takes it.
+  If the core drops it, busy reads 0 within eight ``ahb_hclk`` cycles after
+  the START, and no word is sent for it.
 * The end of that slice is not recorded. The status fields, the counters and
   IRQ_STATUS keep their reset values, because the register file did not ask for
   the slice.
@@ -272,8 +278,8 @@ Where requests meet
      - The read returns the values after the slice end.
    * - set load and write-back on one context bank
      - The load's four reads go first, and the write-back takes the cycles
-       after them. A load that evicts a set waits until the write-back buffer
-       is empty, so no read returns a stale model.
+       after them. A set whose write-back is still pending loads from its
+       write-back buffer, so no read returns a stale model.
    * - level-store window read and group write of one word
      - They are never in the same cycle. Window reads start after the writes
        of the group before have landed, and the classes of the group just

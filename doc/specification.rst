@@ -499,23 +499,25 @@ addresses 36 to 39 of each bank, and its first quad is models 148 to 151 at
 address 37.
 
 A slot keeps a flag for each quad that has been written since its load. When
-a load evicts a set, the slot is copied into the write-back buffer in the next
-cycle, after the last update of the old set has landed and as the first quad
-of the new set arrives. The buffer writes the flagged quads to the banks, one
-a cycle, in cycles in which no initialisation or load uses them. It drains in
-0 to 4 cycles, and a set that was only read is dropped without a bank write.
+a load evicts a set, the slot is copied into one of two write-back buffers in
+the next cycle, after the last update of the old set has landed and as the
+first quad of the new set arrives. A buffer writes the flagged quads to the
+banks, one a cycle, in cycles in which no initialisation or load uses them. It
+drains in 0 to 4 cycles, and a set that was only read is dropped without a
+bank write.
 
-A load that evicts a set starts only when the write-back buffer is empty, and
-not while ctx(S) lies in the set that it would evict. No bank read can then
-overtake the write-back of a set. A set that is evicted and wanted again at
-once returns with its latest values, and no address needs to be compared
-against the buffer. This wait is rare, because the set changes at most once for
-each coding unit. A model of the evicted set that is read in the cycle of the
-eviction is marked invalid, so M never holds a model that the cache no longer
-updates.
+A set that is requested while a buffer still holds flagged quads of it loads
+from that buffer instead of from the banks. Its quads arrive in the same order
+and cycles as from the banks, and the buffer's flagged quads become the slot's
+written quads, so no bank read returns a stale model and each set has one
+copy to write back. A load that evicts a set waits only while both buffers
+hold flagged quads, or while ctx(S) lies in the set that it would evict. This
+wait is rare, because the set changes at most once for each coding unit. A model of the evicted set that is
+read in the cycle of the eviction is marked invalid, so M never holds a model
+that the cache no longer updates.
 
 At ``engine_start`` the resident models take their initial values in the cache,
-both slots and the write-back buffer are emptied, and the banks are written
+both slots and the write-back buffers are emptied, and the banks are written
 with initial values, one word per bank a cycle for 64 cycles. Models never
 carry over from one slice to the next.
 
@@ -852,9 +854,33 @@ cycle after a fabric reset changes the start toggle at the edge at which the
 flag rises, and the core sees the flag first only because it takes one stage
 fewer.
 
+Each side also takes the other's toggle only while its own flag is up. The
+core waits five core cycles more before it takes a start toggle, because the
+fabric can take a START in the three fabric cycles before it sees the core's
+flag fall, and it drops that START when the flag falls. Such a toggle arrives
+at the core by the eleventh core cycle after the reset began, while the core
+takes start toggles from the thirteenth (a reset of one edge, as a late
+synchronizer can make of two). The first START that the fabric can take after
+the flag rises arrives seven core cycles after the rise at the earliest, two
+cycles after the core starts to take them. For example, a core reset of three
+edges with a START whose data phase ends 1.3 ns after ``rst_n`` rises gives a
+toggle that the core drops, and STATUS reads idle.
+
+A START taken just before a fabric reset can still reach the core, and the
+core's activity flag shows it in the fabric at most six fabric cycles later,
+with both synchronizers late. The fabric therefore remembers each START for
+eight fabric cycles in flops that the fabric reset does not clear, and after a
+fabric reset STATUS reads busy while one is remembered, while the core is
+active or while a done toggle is in flight. A slice that the core takes in this
+way reads busy until it ends, and its end is not recorded. A START that the
+core drops reads busy for at most eight cycles. A core reset clears the
+remembered STARTs, since the core drops them all.
+
 The ``ahb_hclk`` period must be more than 1.5 and less than 8/3 core periods
-(1.76 to 3.14 ns with ``clk`` at 850 MHz), so that both rows of the table hold.
-The ideal count of section "Throughput" holds at 850 and 400 MHz.
+(1.76 to 3.14 ns with ``clk`` at 850 MHz), so that both rows of the table hold,
+and so that the core's extra five cycles fall after every stale start toggle
+and before the first new one. The ideal count of section "Throughput" holds at
+850 and 400 MHz.
 
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to
 one period of the receiving clock, with the hold check removed. One period is
