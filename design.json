@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stalls +case=dense,skip_chroma +seed=1",
-      "+test=stalls +case=levels +seed=3",
+      "+test=stalls +case=dense,skip_chroma,levels +seed=1",
       "+test=wide +case=wide,narrow,edge,template",
       "+test=slice_ends +case=slice_ends,truncated,past_picture",
       "+test=early_end +case=early_end",
-      "+test=core_reset +case=reset +seed=4",
+      "+test=core_reset +case=reset,reset +seed=4",
       "+test=fabric_reset +case=reset +seed=5",
       "+test=regs +case=reset",
-      "+test=core_reset +case=reset +seed=6",
-      "+test=reset_timing +case=reset +seed=7",
-      "+test=toggle_reset +case=reset +seed=8"
+      "+test=toggle_reset,reset_timing +case=reset,reset +seed=8",
+      "+test=core_reset_start +case=one_word +seed=9",
+      "+test=fabric_reset_start +case=three_word +seed=10",
+      "+test=throughput +case=bubble +stall_limit=60"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,6 +74,8 @@ module edec_tb;
 
   // Run settings
   string        test_name = "";
+  string        test_list = "";
+  string        test_names [$];
   string        case_list = "";
   string        case_name = "";
   string        case_names [$];
@@ -95,6 +97,7 @@ module edec_tb;
   int           cg_count [SLICES_MAX];
   logic [31:0]  bin_count_expected [SLICES_MAX];
   int           bs_total = 0;
+  int           source_end = 0;
   int           se_total = 0;
   int           cg_total = 0;
   longint       ideal_cycles = 0;
@@ -139,6 +142,14 @@ module edec_tb;
   longint       first_accept_cycle [SLICES_MAX];
   longint       end_cycle [SLICES_MAX];
   int           watch_slice = 0;
+
+  // START trials
+  string        trial = "";
+  logic         words_barred = 1'b0;
+  string        barred_reason = "";
+  int           ahb_edges_since_rise = 0;
+  longint       reference_cycles [SLICES_MAX];
+  longint       reference_stalls [SLICES_MAX];
 
   // Design
   edec dut (
@@ -185,7 +196,7 @@ module edec_tb;
     .bs_data         (bs_data),
     .bs_last         (bs_last),
     .enable          (source_enable),
-    .word_total      (bs_total),
+    .word_total      (source_end),
     .stalls          (source_stalls),
     .pace            (source_pace),
     .restart_request (source_restart_request),
@@ -332,6 +343,20 @@ module edec_tb;
       fail($sformatf("bs_ready %b, se_valid %b, cg_valid %b changed %0d ps after a clk edge, between edges",
                      bs_ready, se_valid, cg_valid, int'(($realtime - clk_rise_time) * 1000.0)));
 
+  // Output words that no taken START asks for
+  always @(posedge clk)
+    if (words_barred && !core_held && ((se_valid && se_ready) || (cg_valid && cg_ready)))
+      fail($sformatf("an output word came while %s", barred_reason));
+
+  // A reset of two clk edges can fall between fabric edges, so the count
+  // restarts at the rise itself.
+  always @(posedge rst_n)
+    ahb_edges_since_rise = 0;
+
+  always @(posedge ahb_hclk)
+    if (rst_n)
+      ahb_edges_since_rise <= ahb_edges_since_rise + 1;
+
   // Interrupt that must not rise
   always @(posedge ahb_hclk)
     if (irq_quiet && irq)
@@ -368,8 +393,12 @@ module edec_tb;
     return (50.0 + real'(random_below(span_ps))) / 1000.0;
   endfunction
 
+  // A START trial adds its timing to every failure
   task automatic fail(input string message);
-    $display("BENCH FAIL: %s", message);
+    if (trial == "")
+      $display("BENCH FAIL: %s", message);
+    else
+      $display("BENCH FAIL: %s, in the trial of %s", message, trial);
     $finish;
   endtask
 
@@ -461,6 +490,7 @@ module edec_tb;
       se_total += se_count[slice];
       cg_total += cg_count[slice];
     end
+    source_end = bs_total;
     ideal_cycles = longint'(config_words[config_total - 1]);
     watchdog_cycles = cycle + (test_name == "stalls" ? 12 : 4) * ideal_cycles + 100_000;
     if (bs_total > BS_WORDS_MAX || se_total > SE_WORDS_MAX || cg_total > CG_WORDS_MAX)
@@ -487,6 +517,7 @@ module edec_tb;
     @(posedge clk);
     #(random_offset_ns());
     load_case();
+    watch_slice = 0;
     source_restart_index = 0;
     source_restart_request++;
     se_limit = 0;
@@ -1044,6 +1075,368 @@ module edec_tb;
     run_slices(3, slice_total - 1);
   endtask
 
+  // Source and sinks for a run of slices
+  // The source is idle here, with every word before taken, so the restart
+  // breaks no offer.
+  task automatic expect_slice(input int slice);
+    current_slice = slice;
+    se_slice_first = se_first[slice];
+    cg_slice_first = cg_first[slice];
+    se_limit = se_first[slice] + se_count[slice];
+    cg_limit = cg_first[slice] + cg_count[slice];
+  endtask
+
+  task automatic rewind_sinks(input int slice);
+    se_rewind_index = se_first[slice];
+    cg_rewind_index = cg_first[slice];
+    se_rewind_request++;
+    cg_rewind_request++;
+  endtask
+
+  task automatic offer_slices(input int first, input int last);
+    source_end = last + 1 < slice_total ? bs_first[last + 1] : bs_total;
+    source_restart_index = bs_first[first];
+    source_restart_request++;
+    source_enable = 1'b1;
+    rewind_sinks(first);
+    expect_slice(first);
+    phase = $sformatf("waiting for slices %0d to %0d in the FIFO", first, last);
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (source_index < source_end);
+  endtask
+
+  // Fabric edge with a clk edge at a given time after it
+  // The fabric clock slips 148 ps against clk in every cycle, so one of any
+  // eight edges in a row comes within 75 ps of the phase asked for. The
+  // task returns 100 ps after the edge that lies the given number of edges
+  // before the one found.
+  task automatic find_clk_phase(input real phase_ns, input int ahead, output realtime fabric_edge, output realtime clk_edge);
+    realtime candidate;
+    realtime next_clk;
+    real     offset;
+    int      steps;
+    for (int edges = 0; edges < 64; edges++) begin
+      @(posedge ahb_hclk);
+      candidate = ahb_rise_time + ahead * AHB_PERIOD_NS;
+      next_clk = clk_rise_time;
+      while (next_clk <= candidate)
+        next_clk += period_ns;
+      offset = next_clk - candidate;
+      steps = offset < phase_ns ? int'($floor((phase_ns - offset) / period_ns + 0.5)) : 0;
+      offset += steps * period_ns;
+      if (offset > phase_ns - 0.075 && offset < phase_ns + 0.075) begin
+        fabric_edge = candidate;
+        clk_edge = candidate + offset;
+        #(AHB_HOLD_NS);
+        return;
+      end
+    end
+    fail($sformatf("no ahb_hclk edge found with a clk edge %0d ps after it", int'(phase_ns * 1000.0)));
+  endtask
+
+  // START of a slice that waits in the FIFO
+  task automatic start_trial_slice(input int slice);
+    logic [31:0] status;
+    expect_slice(slice);
+    write_register(ADDR_CTRL, 32'h1);
+    words_barred = 1'b0;
+    start_cycle[slice] = cycle;
+    read_register(ADDR_STATUS, status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %h, not busy, after the START of slice %0d", status, slice));
+  endtask
+
+  // Busy until the slice's last word
+  // A slice is expected to take at most a few thousand cycles here.
+  task automatic poll_until_idle(input int slice);
+    logic [31:0] status;
+    longint      started;
+    started = cycle;
+    phase = $sformatf("polling STATUS while slice %0d decodes, in the trial of %s", slice, trial);
+    do begin
+      read_register(ADDR_STATUS, status);
+      if (!status[0] && (se_received < se_limit || cg_received < cg_limit))
+        fail($sformatf("STATUS reads %h, not busy, while slice %0d has sent %0d of its %0d se words and %0d of its %0d cg words",
+                       status, slice, se_received - se_first[slice], se_count[slice],
+                       cg_received - cg_first[slice], cg_count[slice]));
+      if (status[0] && cycle - started > 5000)
+        fail($sformatf("STATUS still reads busy (%h) %0d cycles on, with %0d of the %0d se words of slice %0d sent",
+                       status, cycle - started, se_received - se_first[slice], se_count[slice], slice));
+    end while (status[0]);
+    wait_outputs(slice);
+  endtask
+
+  // End of a slice that a taken START asked for
+  // The status and counters must be the slice's own. Where the slice's
+  // words were all in the FIFO at the START, the cycle and stall counts
+  // must also be those of the same slice decoded with no reset near it.
+  task automatic finish_trial_slice(input int slice, input logic reference, input logic compare);
+    logic [31:0] cycle_count;
+    logic [31:0] stall_count;
+    poll_until_idle(slice);
+    check_slice_end(slice);
+    read_register(ADDR_CYCLE_COUNT, cycle_count);
+    read_register(ADDR_STALL_COUNT, stall_count);
+    if (reference) begin
+      reference_cycles[slice] = cycle_count;
+      reference_stalls[slice] = stall_count;
+    end else if (compare && (cycle_count != reference_cycles[slice] || stall_count != reference_stalls[slice]))
+      fail($sformatf("slice %0d records CYCLE_COUNT %0d and STALL_COUNT %0d, against %0d and %0d with no reset",
+                     slice, cycle_count, stall_count, reference_cycles[slice], reference_stalls[slice]));
+    clear_interrupts(slice);
+    words_barred = 1'b1;
+    barred_reason = $sformatf("slice %0d had ended and no START had been written since", slice);
+  endtask
+
+  // Core reset around a START
+  // The START ends in one of the first eight ahb_hclk cycles after rst_n
+  // falls. From six cycles after the fall STATUS reads busy 0 while bit 1
+  // reads 1, and once busy has read 0 no word may come and busy may not
+  // rise until firmware writes START again. Firmware waits for bit 1 to
+  // fall. If busy then reads 1, the START came after the core was out of
+  // reset and was taken. Otherwise firmware writes START again, at once or
+  // after watching STATUS stay idle for 120 cycles, long enough for a
+  // dropped slice to have been decoded. The source offers the slice again
+  // after the reset.
+  task automatic core_reset_around_start(input int slice, input int low_edges, input int start_edge, input real phase_ns,
+                                         input logic settle, output logic taken);
+    realtime     fabric_edge;
+    realtime     clk_edge;
+    realtime     read_time;
+    int          edges_high;
+    logic [31:0] status;
+    string       again;
+    again = settle ? "after 120 idle cycles" : "at once";
+    find_clk_phase(phase_ns, 1, fabric_edge, clk_edge);
+    trial = $sformatf("slice %0d, rst_n low over %0d clk edges from %.3f ns, the first %0d ps after an ahb_hclk edge, START ending at fabric edge %0d after the fall and written again %s",
+                      slice, low_edges, clk_edge - 0.04, int'((clk_edge - fabric_edge) * 1000.0), start_edge, again);
+    phase = trial;
+    irq_quiet = 1'b1;
+
+    fork
+      begin
+        #(clk_edge - 0.04 - $realtime);
+        rst_n = 1'b0;
+        repeat (low_edges) @(posedge clk);
+        release_core();
+      end
+      begin
+        if (start_edge > 1) begin
+          repeat (start_edge - 1) @(posedge ahb_hclk);
+          #(AHB_HOLD_NS);
+        end
+        u_ahb.write(ADDR_CTRL, 32'h1);
+        words_barred = 1'b0;
+      end
+      begin
+        wait (!rst_n);
+        @(posedge clk);
+        wait (core_held);
+        source_restart_index = bs_first[slice];
+        source_restart_request++;
+        rewind_sinks(slice);
+      end
+    join
+
+    // Firmware waits for STATUS bit 1 to fall
+    do begin
+      ahb_align();
+      read_time = $realtime;
+      edges_high = rst_n ? ahb_edges_since_rise : 0;
+      read_register(ADDR_STATUS, status);
+      if (read_time >= core_fall_time + 6.0 * AHB_PERIOD_NS && status[1:0] == 2'b11)
+        fail($sformatf("STATUS reads %h, busy with the core in reset, %0d ahb_hclk cycles after rst_n fell",
+                       status, int'($floor((read_time - core_fall_time) / AHB_PERIOD_NS))));
+      if (edges_high >= 9 && status[1])
+        fail($sformatf("STATUS bit 1 still reads 1 (%h) %0d ahb_hclk cycles after rst_n rose", status, edges_high));
+      if (status[0] && words_barred)
+        fail($sformatf("STATUS reads %h, busy, though %s", status, barred_reason));
+      if (!status[0]) begin
+        words_barred = 1'b1;
+        barred_reason = $sformatf("STATUS had read %h, not busy, at %.3f ns and no START had been written since", status, read_time);
+      end
+    end while (read_time < core_fall_time + 6.0 * AHB_PERIOD_NS || status[1]);
+    taken = status[0];
+
+    if (!taken && settle)
+      for (int reads = 0; reads < 60; reads++) begin
+        read_register(ADDR_STATUS, status);
+        if (status[1:0] != 2'b00)
+          fail($sformatf("STATUS reads %h, though %s", status, barred_reason));
+      end
+    irq_quiet = 1'b0;
+  endtask
+
+  // Every slice is first decoded with no reset, for its counts, and then
+  // once in each trial, in turn. The first clk edge after the fall steps
+  // across a whole fabric cycle in 143 ps steps, so that every crossing
+  // meets its capture edge both just before and just after its launch, as a
+  // synchronizer resolving early or late would.
+  task automatic run_core_reset_start();
+    localparam int TRIALS = 2 * 2 * 8 * 16;
+    int   slice;
+    logic reference;
+    logic taken;
+    int   taken_total;
+    if (TRIALS % slice_total != 0)
+      fail($sformatf("case %s: %0d slices do not share %0d trials evenly", case_name, slice_total, TRIALS));
+    setup_registers();
+    taken_total = 0;
+    for (int step = -slice_total; step < TRIALS; step++) begin
+      reference = step < 0;
+      slice = (step + slice_total) % slice_total;
+      trial = $sformatf("slice %0d", slice);
+      if (reference)
+        trial = {trial, " with no reset"};
+      offer_slices(slice, slice);
+      write_register(ADDR_SLICE, slice_value[slice]);
+      watchdog_cycles = cycle + 20_000;
+      taken = 1'b0;
+
+      // Phase fastest, then the START edge, the reset length and the wait
+      if (!reference)
+        core_reset_around_start(slice, 2 + step / 128 % 2, 1 + step / 16 % 8, 0.2 + 0.143 * (step % 16), step >= TRIALS / 2,
+                                taken);
+      if (!taken)
+        start_trial_slice(slice);
+      finish_trial_slice(slice, reference, !taken);
+      taken_total += int'(taken);
+    end
+    $display("%0d trials: the START was taken after the reset in %0d, and written again in %0d", TRIALS, taken_total, TRIALS - taken_total);
+    trial = "";
+  endtask
+
+  // Fabric reset just after a START
+  // The slices come in pairs, the first started before the reset and the
+  // second as soon as busy reads 0 after it. The core either takes the first
+  // slice and sends all of it with busy reading 1 and records nothing, or
+  // never starts it, so that busy reads 0 and firmware writes its START
+  // again. STATUS is read from the first ahb_hclk cycle after the reset.
+  task automatic fabric_reset_after_start(input int first, input int delay, input int low_edges, input real phase_ns,
+                                          output logic taken);
+    realtime     fabric_edge;
+    realtime     clk_edge;
+    logic [31:0] status;
+    logic [11:0] cleared [5];
+    find_clk_phase(phase_ns, 2, fabric_edge, clk_edge);
+    trial = $sformatf("slices %0d and %0d, START ending at the ahb_hclk edge at %.3f ns with a clk edge %0d ps after it, ahb_hresetn low at edges %0d to %0d after it",
+                      first, first + 1, fabric_edge, int'((clk_edge - fabric_edge) * 1000.0), delay, delay + low_edges - 1);
+    phase = trial;
+    irq_quiet = 1'b1;
+    words_barred = 1'b0;
+
+    fork
+      u_ahb.write(ADDR_CTRL, 32'h1);
+      begin
+        repeat (delay + 1) @(posedge ahb_hclk);
+        #(AHB_HOLD_NS);
+        ahb_hresetn = 1'b0;
+        repeat (low_edges) @(posedge ahb_hclk);
+        #(AHB_HOLD_NS);
+        ahb_hresetn = 1'b1;
+      end
+    join
+
+    // First access after the reset
+    read_register(ADDR_STATUS, status);
+    if ((status & ~BUSY) != 32'h0)
+      fail($sformatf("STATUS reads %h in the first cycle after ahb_hresetn rose, expected 00000000 or 00000001", status));
+    taken = status[0];
+    words_barred = !taken;
+    barred_reason = "STATUS had read busy 0 after the fabric reset and no START had been written since";
+
+    // The slice that the reset left running ends unrecorded
+    if (taken) begin
+      poll_until_idle(first);
+      words_barred = 1'b1;
+      barred_reason = $sformatf("slice %0d had ended after the fabric reset and no START had been written since", first);
+      cleared = '{ADDR_STATUS, ADDR_IRQ_STATUS, ADDR_BIN_COUNT, ADDR_CYCLE_COUNT, ADDR_STALL_COUNT};
+      foreach (cleared[i])
+        expect_register(cleared[i], 32'h0, ALL, "after the slice that the fabric reset left running");
+    end
+    irq_quiet = 1'b0;
+  endtask
+
+  // Every pair is first decoded with no reset, for its counts, and then
+  // once in each trial, in turn. The clk edge after the START steps across
+  // a core cycle in 140 ps steps.
+  task automatic run_fabric_reset_start();
+    localparam int TRIALS = 6 * 4 * 8;
+    int   pairs;
+    int   first;
+    logic reference;
+    logic taken;
+    int   resume;
+    int   taken_total;
+    pairs = slice_total / 2;
+    if (slice_total % 2 != 0 || TRIALS % pairs != 0)
+      fail($sformatf("case %s: %0d slices do not make pairs that share %0d trials evenly", case_name, slice_total, TRIALS));
+    setup_registers();
+    taken_total = 0;
+    for (int step = -pairs; step < TRIALS; step++) begin
+      reference = step < 0;
+      first = 2 * ((step + pairs) % pairs);
+      trial = $sformatf("slices %0d and %0d", first, first + 1);
+      if (reference)
+        trial = {trial, " with no reset"};
+      offer_slices(first, first + 1);
+      watchdog_cycles = cycle + 20_000;
+      resume = first;
+
+      // Phase fastest, then the reset length and its delay
+      if (!reference) begin
+        write_register(ADDR_PIC_SIZE, pic_size);
+        write_register(ADDR_SLICE, slice_value[first]);
+        fabric_reset_after_start(first, step / 32, 1 + step / 8 % 4, 0.1 + 0.14 * (step % 8), taken);
+        resume = taken ? first + 1 : first;
+        taken_total += int'(taken);
+      end
+
+      // START again, or the next slice, as soon as busy reads 0
+      for (int slice = resume; slice <= first + 1; slice++) begin
+        write_register(ADDR_PIC_SIZE, pic_size);
+        write_register(ADDR_SLICE, slice_value[slice]);
+        start_trial_slice(slice);
+        finish_trial_slice(slice, reference, 1'b1);
+      end
+    end
+    $display("%0d trials: the core finished the slice unrecorded in %0d, and its START was written again in %0d", TRIALS, taken_total, TRIALS - taken_total);
+    trial = "";
+  endtask
+
+  // Throughput of each case against its ideal count
+  // The words of each slice wait in the FIFO at its START, and the outputs
+  // are always ready. The documents give no figure for the engine's stall
+  // count, so the run gives its bound with +stall_limit.
+  task automatic run_throughput();
+    longint      measured;
+    longint      stalls;
+    int          stall_limit;
+    logic [31:0] stall_count;
+    if (!$value$plusargs("stall_limit=%d", stall_limit))
+      stall_limit = -1;
+    setup_registers();
+    stalls = 0;
+    for (int slice = 0; slice < slice_total; slice++) begin
+      phase = $sformatf("waiting for the words of slice %0d in the FIFO", slice);
+      while (source_index < (slice + 1 < slice_total ? bs_first[slice + 1] : bs_total))
+        @(posedge clk);
+      start_slice(slice, 1'b1);
+      finish_slice(slice, 1'b1);
+      read_register(ADDR_STALL_COUNT, stall_count);
+      stalls += stall_count;
+    end
+    measured = measured_cycles();
+    $display("case %s: %0d cycles against an ideal count of %0d, STALL_COUNT %0d", case_name, measured, ideal_cycles, stalls);
+    if (measured > ideal_cycles)
+      fail($sformatf("case %s takes %0d cycles from START to its last output word, over its ideal count of %0d",
+                     case_name, measured, ideal_cycles));
+    if (stall_limit >= 0 && stalls > stall_limit)
+      fail($sformatf("case %s: STALL_COUNT reads %0d, over the bound of %0d", case_name, stalls, stall_limit));
+  endtask
+
   // Register rules
   task automatic check_read_back(input logic [11:0] address, input logic [31:0] mask, input string name);
     logic [31:0] patterns [4];
@@ -1239,7 +1632,9 @@ module edec_tb;
              case_name, cycle, source_refused, se_refused, cg_refused);
   endtask
 
-  task automatic report_throughput();
+  // Cycles of the case's slices, each from its first accepted word or its
+  // START, whichever is later, to its last output transfer
+  function automatic longint measured_cycles();
     longint measured;
     longint from_cycle;
     measured = 0;
@@ -1249,19 +1644,69 @@ module edec_tb;
                slice, first_accept_cycle[slice], start_cycle[slice], end_cycle[slice]);
       measured += end_cycle[slice] - from_cycle;
     end
-    $display("FIGURE cycles %0d", measured);
+    return measured;
+  endfunction
+
+  task automatic report_throughput();
+    $display("FIGURE cycles %0d", measured_cycles());
     $display("FIGURE ideal_cycles %0d", ideal_cycles);
   endtask
 
+  // Names separated by commas
+  function automatic void split_list(input string list, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Traffic shape
+  // Reset runs trickle the bitstream at about the rate that the decoder
+  // uses it, so that words are still flowing when a reset falls.
+  task automatic set_traffic();
+    source_stalls = test_name == "stalls";
+    sink_stalls = test_name == "stalls";
+    source_pace = 0;
+    if (test_name == "core_reset" || test_name == "fabric_reset" || test_name == "reset_timing" || test_name == "toggle_reset") begin
+      source_pace = int'(ideal_cycles / longint'(bs_total > 0 ? bs_total : 1));
+      if (source_pace < 1)
+        source_pace = 1;
+      if (source_pace > 256)
+        source_pace = 256;
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "regs": run_registers();
+      "early_end": run_early_end();
+      "reset_timing": run_reset_timing();
+      "toggle_reset": run_toggle_reset();
+      "core_reset_start": run_core_reset_start();
+      "fabric_reset_start": run_fabric_reset_start();
+      "throughput": run_throughput();
+      default: begin
+        setup_registers();
+        run_slices(0, slice_total - 1);
+      end
+    endcase
+  endtask
+
   // Test sequence
+  // A run takes a list of cases and either one test for all of them or
+  // one test for each.
   initial begin
-    int case_start;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    if (test_name == "")
+    if (test_list == "")
       fail("no +test given");
     if (case_list == "")
       fail("no +case given");
@@ -1271,52 +1716,27 @@ module edec_tb;
       first_accept_cycle[i] = 0;
       end_cycle[i] = 0;
     end
+    split_list(test_list, test_names);
+    split_list(case_list, case_names);
+    if (test_names.size() != 1 && test_names.size() != case_names.size())
+      fail($sformatf("%0d tests for %0d cases", test_names.size(), case_names.size()));
 
-    // Cases, separated by commas
-    case_start = 0;
-    for (int i = 0; i <= case_list.len(); i++)
-      if (i == case_list.len() || case_list[i] == ",") begin
-        case_names.push_back(case_list.substr(case_start, i - 1));
-        case_start = i + 1;
-      end
-    case_name = case_names[0];
-    load_case();
-
-    // Traffic shape
-    // Reset runs trickle the bitstream at about the rate that the decoder
-    // uses it, so that words are still flowing when a reset falls.
     // The workload's stream starts with the first START, so that its cycle
-    // count begins with the decoder's own work and not with the setup.
-    source_stalls = test_name == "stalls";
-    sink_stalls = test_name == "stalls";
-    if (test_name == "core_reset" || test_name == "fabric_reset" || test_name == "reset_timing" || test_name == "toggle_reset") begin
-      source_pace = int'(ideal_cycles / longint'(bs_total > 0 ? bs_total : 1));
-      if (source_pace < 1)
-        source_pace = 1;
-      if (source_pace > 256)
-        source_pace = 256;
-    end
-    source_enable = test_name != "workload";
-
-    power_on(test_name == "regs");
-    case (test_name)
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "regs": run_registers();
-      "early_end": run_early_end();
-      "reset_timing": run_reset_timing();
-      "toggle_reset": run_toggle_reset();
-      default: begin
-        setup_registers();
-        run_slices(0, slice_total - 1);
-      end
-    endcase
-    final_checks();
-    for (int index = 1; index < case_names.size(); index++) begin
+    // count begins with the decoder's own work and not with the setup. The
+    // START trials offer their slices themselves.
+    for (int index = 0; index < case_names.size(); index++) begin
+      test_name = test_names[test_names.size() == 1 ? 0 : index];
       case_name = case_names[index];
-      next_case();
-      setup_registers();
-      run_slices(0, slice_total - 1);
+      if (index == 0) begin
+        load_case();
+        set_traffic();
+        source_enable = !(test_name inside {"workload", "core_reset_start", "fabric_reset_start"});
+        power_on(test_name == "regs");
+      end else begin
+        next_case();
+        set_traffic();
+      end
+      run_test();
       final_checks();
     end
     if (test_name == "workload")
