@@ -316,7 +316,7 @@ check-floorplan-bad: $(DB)
 # Layout and gate-level checks
 # DB and NETLIST given on the command line replace these defaults. The prerequisites are expanded a second
 # time so that each target builds the input it will check.
-.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-scan sim-scan-bad \
+.PHONY: check-layout check-layout-bad sim-xprop sim-xprop-bad sim-xprop-rtl sim-late-sync sim-scan sim-scan-bad \
   check-hold-buffers check-hold-buffers-bad
 .SECONDEXPANSION:
 SIM := $(BUILD)/sim
@@ -516,6 +516,11 @@ sim-xprop: $$(NETLIST) $(SIM_MODELS)
 
 sim-xprop-rtl: tb/icg_cells.v $(MACRO_MODELS)
 	python3 scripts/sim_xprop.py --rtl --work $(SIM)/xprop_rtl --models $^
+
+# The START trials again with synchronizers whose first stage resolves late. Its top forces flops inside the
+# design, which the sign-off bench may not do, so it runs here.
+sim-late-sync: tb/kit_cells.sv $(MACRO_MODELS)
+	python3 scripts/sim_late_sync.py --work $(SIM)/late_sync --models $^
 
 # The check must find unknown control outputs when either reset is never asserted
 sim-xprop-bad: $$(NETLIST) $(SIM_MODELS)
