@@ -100,6 +100,8 @@ module ahb_regs
 
   logic [1:0]             fabric_settle;
   logic [7:0]             start_recent;
+  logic                   start_quiet;
+  logic                   fabric_clear_n;
   logic                   core_running;
   logic                   core_active_synced;
   logic                   core_active;
@@ -155,8 +157,14 @@ module ahb_regs
     end
   end
 
+  // A fabric reset within eight cycles of a START leaves the start toggle and
+  // the fabric's flag as they are, so that START still reaches the core. They
+  // are cleared at the first reset edge after that.
+  assign start_quiet = !(|start_recent);
+  assign fabric_clear_n = ahb_hresetn || !start_quiet;
+
   always_ff @(posedge ahb_hclk) begin
-    if (!ahb_hresetn)
+    if (!fabric_clear_n)
       fabric_settle <= '0;
     else
       fabric_settle <= {fabric_settle[0], 1'b1};
@@ -179,9 +187,9 @@ module ahb_regs
     .WIDTH(CONFIG_BITS)
   ) u_start (
     .send_clk      (ahb_hclk),
-    .send_rst_n    (ahb_hresetn),
+    .send_rst_n    (fabric_clear_n),
     .scan_en       (scan_en),
-    .send          (start_request),
+    .send          (start_request && ahb_hresetn),
     .send_data     ({pic_width, pic_height, ctu_x, ctu_y, inter}),
     .held_data     (start_data),
     .receive_clk   (clk),
@@ -242,7 +250,7 @@ module ahb_regs
     .send_data     ({slice_status, slice_ctus, slice_bins_next, slice_cycles_next, slice_stalls_next}),
     .held_data     (done_data),
     .receive_clk   (ahb_hclk),
-    .receiver_running(fabric_settle[1]),
+    .receiver_running(ahb_hresetn && fabric_settle[1]),
     .sender_running(core_running),
     .arrival       (done_arrival),
     .in_flight     (done_in_flight)
@@ -275,8 +283,8 @@ module ahb_regs
     end
   end
 
-  // A START taken just before a fabric reset can still reach the core, and
-  // it shows in the core's activity flag only some cycles later. A START is
+  // A START taken just before a fabric reset still reaches the core, and it
+  // shows in the core's activity flag only some cycles later. A START is
   // therefore remembered for eight fabric cycles, through a fabric reset,
   // which covers the six cycles that the flag takes with both synchronizers
   // late. A core reset drops every such START, so it clears them.

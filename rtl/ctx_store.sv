@@ -7,9 +7,10 @@
 // keeps in flops, and the late bin only picks one of them as the next M. The
 // updated model is forwarded where an index matches and written a cycle later.
 // A luma set loads one quad of four models a cycle from the cycle in which it
-// is first requested, and each quad can be read as soon as it arrives. Two
-// write-back buffers take evicted sets, and a set that is still waiting in
-// one of them loads from there instead of from the banks.
+// is first requested, and each quad can be read as soon as it arrives. A set
+// that is requested again while its write-back is still pending loads from
+// the write-back buffer, and the evicted set takes its place there quad by
+// quad.
 module ctx_store
   import edec_pkg::*;
 (
@@ -239,22 +240,18 @@ module ctx_store
 
   logic                  load_active;
   logic                  load_slot;
+  logic                  load_evict;
   logic                  load_forward;
-  logic                  load_buffer;
   logic [1:0]            issue_count;
   logic                  issue;
   logic                  issue_slot;
   logic [3:0]            issue_tag;
   logic [1:0]            issue_quad;
   logic                  capture;
-  logic                  capture_buffer;
   logic [QUADS-1:0]      capture_dirty;
-  logic [3:0]            wb_tag [2];
-  logic [QUADS-1:0]      wb_pending [2];
-  logic [1:0]            wb_free;
-  logic [1:0]            wb_match;
+  logic [3:0]            wb_tag;
+  logic [QUADS-1:0]      wb_pending;
   logic                  forward;
-  logic                  forward_buffer;
 
   logic                  init_active;
   logic [5:0]            init_count;
@@ -270,19 +267,14 @@ module ctx_store
   // Prefer an empty slot, else the one requested least recently.
   assign victim = !slot_tagged[0] ? 1'b0 : !slot_tagged[1] ? 1'b1 : !recent;
 
-  // A requested set whose write-back is still pending loads from its buffer,
-  // so no bank read returns a stale model. An eviction needs a free buffer,
-  // and it waits while the current bin may update the victim, so that no
-  // write to the slot is still pending when the slot is copied.
-  for (genvar w = 0; w < 2; w++) begin : wb_state
-    assign wb_free[w] = wb_pending[w] == '0;
-    assign wb_match[w] = !wb_free[w] && wb_tag[w] == request_tag;
-  end
-
-  assign forward = |wb_match;
-  assign forward_buffer = wb_match[1];
+  // An eviction waits for an empty write-back buffer, unless the set it
+  // loads is the one waiting there, so a set never comes back from the banks
+  // while its own write-back is pending. It also waits while the current bin
+  // may update the victim, so that no write to the slot is still pending when
+  // the slot is copied.
+  assign forward = wb_pending != '0 && wb_tag == request_tag;
   assign start_load = luma_set_valid && !(|request_hit) && !load_active && ctx_ready
-                      && (!slot_tagged[victim] || |wb_free && !update_slot[victim]);
+                      && (!slot_tagged[victim] || (wb_pending == '0 || forward) && !update_slot[victim]);
   assign evict = start_load && slot_tagged[victim];
   assign evict_tag = slot_tag[victim];
 
@@ -349,10 +341,10 @@ module ctx_store
     end
   end
 
-  // Bank read data, or the quad forwarded from a write-back buffer, with its
-  // summary
+  // Bank read data, or the quad taken back from the write-back buffer, with
+  // its summary
   logic [MODEL_BITS-1:0] ram_read_data [CTX_BANKS];
-  logic [MODEL_BITS-1:0] forward_data [CTX_BANKS];
+  logic [MODEL_BITS-1:0] wb_model [COEF_SET_SIZE];
   logic                  read_forward;
 
   for (genvar b = 0; b < CTX_BANKS; b++) begin : load_summary
@@ -360,7 +352,7 @@ module ctx_store
     logic                  mps;
     logic [4:0]            qlps;
 
-    assign model = read_forward ? forward_data[b] : ram_read_data[b];
+    assign model = read_forward ? wb_model[4 * read_quad + b] : ram_read_data[b];
 
     model_summary summary (
       .model (model),
@@ -403,30 +395,33 @@ module ctx_store
     end
   end
 
-  // Write-back buffers. The slot is copied a cycle after the eviction, once
-  // its last write has landed and as the first quad of the new set arrives.
-  logic [MODEL_BITS-1:0] wb_model [2][COEF_SET_SIZE];
-
-  for (genvar w = 0; w < 2; w++) begin : wb_buffer
+  // Write-back buffer. Each quad of the evicted set is copied as the same
+  // quad of the new set arrives in the slot, after the last update of the old
+  // set has landed. A quad taken back from the buffer is read in that cycle,
+  // so the two sets trade places.
+  for (genvar q = 0; q < QUADS; q++) begin : wb_quad
+    logic copy;
     logic wb_clk;
+
+    assign copy = read_pending && load_evict && read_quad == 2'(q);
 
     clk_gate wb_gate (
       .clk     (clk),
-      .enable  (!rst_n || capture && capture_buffer == 1'(w)),
+      .enable  (!rst_n || copy),
       .scan_en (scan_en),
       .gclk    (wb_clk)
     );
 
-    for (genvar j = 0; j < COEF_SET_SIZE; j++) begin : wb_entry
+    for (genvar k = 0; k < CTX_BANKS; k++) begin : wb_entry
       logic [MODEL_BITS-1:0] value;
 
-      assign wb_model[w][j] = value;
+      assign wb_model[4 * q + k] = value;
 
       always_ff @(posedge wb_clk) begin
         if (!rst_n) begin
           value <= '0;
         end else begin
-          value <= slot_entry[load_slot][j][ENTRY_BITS-1:6];
+          value <= slot_entry[load_slot][4 * q + k][ENTRY_BITS-1:6];
         end
       end
     end
@@ -434,38 +429,24 @@ module ctx_store
 
   // Bank access by priority
   logic       drain;
-  logic       drain_buffer;
   logic [1:0] drain_quad;
 
   // The first quad is read in the cycle of the request, ahead of any drain.
   // Quads go in the order 1, 0, 2, 3, because quad 1 holds the significance
-  // contexts of group (0, 0), which a one-group region reads first.
+  // contexts of group (0, 0), which a one-group region reads first. The drain
+  // also waits for the last quad's copy.
   assign issue = start_load || load_active;
   assign issue_slot = start_load ? victim : load_slot;
   assign issue_tag = start_load ? request_tag : slot_tag[load_slot];
   assign issue_quad = start_load ? 2'd1 : issue_count[1] ? issue_count : {1'b0, !issue_count[0]};
-  assign drain = !init_active && !issue && !(&wb_free);
-  assign drain_buffer = wb_free[0];
+  assign drain = !init_active && !issue && !read_pending && wb_pending != '0;
 
   always_comb begin
     drain_quad = 2'd0;
     for (int q = QUADS - 1; q >= 0; q--) begin
-      if (wb_pending[drain_buffer][q]) begin
+      if (wb_pending[q]) begin
         drain_quad = 2'(q);
       end
-    end
-  end
-
-  // Forwarded quads, read from the buffer as the banks are read
-  logic issue_forward;
-  logic issue_buffer;
-
-  assign issue_forward = start_load ? forward : load_forward;
-  assign issue_buffer = load_active ? load_buffer : forward_buffer;
-
-  for (genvar b = 0; b < CTX_BANKS; b++) begin : forward_quad
-    always_ff @(posedge clk) begin
-      forward_data[b] <= wb_model[issue_buffer][4 * issue_quad + b];
     end
   end
 
@@ -484,12 +465,12 @@ module ctx_store
       end else if (issue) begin
         address = {issue_tag, issue_quad};
       end else begin
-        address = {wb_tag[drain_buffer], drain_quad};
+        address = {wb_tag, drain_quad};
       end
     end
 
     assign write_data = init_active ? initial_model[initial_class({init_count, 2'(b)})]
-                                    : wb_model[drain_buffer][4 * drain_quad + b];
+                                    : wb_model[4 * drain_quad + b];
 
     ctx_ram ram (
       .clk        (clk),
@@ -531,20 +512,17 @@ module ctx_store
       recent <= 1'b0;
       load_active <= 1'b0;
       load_slot <= 1'b0;
+      load_evict <= 1'b0;
       load_forward <= 1'b0;
-      load_buffer <= 1'b0;
       issue_count <= '0;
       read_pending <= 1'b0;
       read_forward <= 1'b0;
       read_slot <= 1'b0;
       read_quad <= '0;
       capture <= 1'b0;
-      capture_buffer <= 1'b0;
       capture_dirty <= '0;
-      for (int w = 0; w < 2; w++) begin
-        wb_tag[w] <= '0;
-        wb_pending[w] <= '0;
-      end
+      wb_tag <= '0;
+      wb_pending <= '0;
     end else begin
       if (luma_set_valid && request_hit[0]) begin
         recent <= 1'b0;
@@ -556,7 +534,7 @@ module ctx_store
 
       // Bank reads, one quad of four models a cycle
       read_pending <= issue;
-      read_forward <= issue && issue_forward;
+      read_forward <= start_load ? forward : load_active && load_forward;
       read_slot <= issue_slot;
       read_quad <= issue_quad;
       if (read_pending) begin
@@ -571,8 +549,8 @@ module ctx_store
 
       // Eviction and the start of a load. Clearing the ready quads of the slot
       // takes priority over the last quad of its previous set arriving. A set
-      // taken back from a write-back buffer keeps that buffer's pending quads
-      // as its own dirty quads.
+      // taken back from the buffer keeps the buffer's pending quads as its own
+      // written quads.
       capture <= evict;
       if (start_load) begin
         slot_tagged[victim] <= 1'b1;
@@ -580,17 +558,13 @@ module ctx_store
         quad_ready[victim] <= '0;
         load_active <= 1'b1;
         load_slot <= victim;
+        load_evict <= evict;
         load_forward <= forward;
-        load_buffer <= forward_buffer;
         issue_count <= 2'd1;
-        capture_buffer <= !wb_free[0];
-        capture_dirty <= forward ? wb_pending[forward_buffer] : '0;
-        if (forward) begin
-          wb_pending[forward_buffer] <= '0;
-        end
+        capture_dirty <= forward ? wb_pending : '0;
       end
       if (evict) begin
-        wb_tag[!wb_free[0]] <= evict_tag;
+        wb_tag <= evict_tag;
       end
 
       // Write-back of the quads written since their load. A set that was only
@@ -600,10 +574,9 @@ module ctx_store
       end
       if (capture) begin
         quad_dirty[load_slot] <= capture_dirty;
-        wb_pending[capture_buffer] <= quad_dirty[load_slot];
-      end
-      if (drain) begin
-        wb_pending[drain_buffer][drain_quad] <= 1'b0;
+        wb_pending <= quad_dirty[load_slot];
+      end else if (drain) begin
+        wb_pending[drain_quad] <= 1'b0;
       end
     end
   end
