@@ -54,7 +54,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
      - Coefficients are decoded one 4x4 group at a time. The group's 16 values
        are held in flops and sent just after the group ends, and the level store keeps
        only an 8-bit level class a position for the template.
-     - ``+test=stalls +case=levels +seed=3``, with magnitudes of 32767 of both
+     - ``+test=stalls +case=dense,skip_chroma,levels +seed=1``, with magnitudes of 32767 of both
        signs in every position of a group
    * - R3
      - Template members reached the bin loop through a write into a level
@@ -68,7 +68,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        decodes, and a group that is itself a neighbour is copied from its
        flops. The bin loop reads no macro.
      - ``+test=workload +case=workload`` for the rate, and
-       ``+test=stalls +case=dense,skip_chroma +seed=1`` for dense 4x4, 8x8 and 32x32
+       ``+test=stalls +case=dense,skip_chroma,levels +seed=1`` for dense 4x4, 8x8 and 32x32
        regions
    * - R4
      - When ``rst_n`` fell shortly before an edge, ``bs_ready`` stayed high
@@ -81,8 +81,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        ``se_valid`` and ``cg_valid`` directly (replaced by R16). The fabric
        flops reset on ``ahb_hresetn`` itself, which AHB releases in step with
        ``ahb_hclk``.
-     - ``+test=core_reset +case=reset +seed=4``,
-       ``+test=core_reset +case=reset +seed=6`` and
+     - ``+test=core_reset +case=reset,reset +seed=4`` and
        ``+test=fabric_reset +case=reset +seed=5``, each a reset alone in
        mid-traffic followed by an access in the first cycle after it, and
        ``+test=regs +case=reset`` for an access in the first cycle after
@@ -115,11 +114,11 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
      - medium, high for the stale read
      - Partition, mode, transform-tree, scan-region and chroma contexts stay
        resident. Luma coefficient sets are loaded by class into two slots
-       as each coding unit starts. Evicted sets go to two write-back
-       buffers, and a set that is requested while its write-back is still
-       pending loads from its buffer, so no bank read returns a stale
+       as each coding unit starts. An evicted set goes to a write-back
+       buffer, and a set that is requested while its write-back is still
+       pending loads from that buffer, so no bank read returns a stale
        model.
-     - ``+test=stalls +case=dense,skip_chroma +seed=1``, whose skipped CUs and
+     - ``+test=stalls +case=dense,skip_chroma,levels +seed=1``, whose skipped CUs and
        one-coefficient chroma units show a stale model as a mismatch against
        the reference model
    * - R8
@@ -240,7 +239,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        logic behind them a cycle later on the third, so no port takes a
        transfer at an edge where the logic behind it is in reset. The
        outputs come straight from flops.
-     - ``+test=reset_timing +case=reset +seed=7``, and every run through
+     - ``+test=toggle_reset,reset_timing +case=reset,reset +seed=8``, and every run through
        testbench checks that the three outputs change only at a ``clk`` edge
        and that ``bs_ready`` stays high at the second and third edges after
        ``rst_n`` falls
@@ -256,7 +255,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        and rises 8 core cycles or 2 fabric cycles after its reset, which is
        longer than the toggle's three receiving stages and long enough to be
        seen from the other side.
-     - ``+test=toggle_reset +case=reset +seed=8``, with a core reset after
+     - ``+test=toggle_reset,reset_timing +case=reset,reset +seed=8``, with a core reset after
        exactly one START, a fabric reset after one done event, a core reset
        of two edges placed between fabric edges and a fabric reset of one
        edge

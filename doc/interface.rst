@@ -244,9 +244,7 @@ A fabric reset alone (``ahb_hresetn`` low, ``rst_n`` high) does this:
 * No slice starts because of the reset, however short it is.
 * The core finishes the slice it is decoding and sends all its words. Busy
   reads 1 until that slice ends, and no new slice starts. A START taken in the
-  last cycles before the reset counts as such a slice if the core takes it.
-  If the core drops it, busy reads 0 within eight ``ahb_hclk`` cycles after
-  the START, and no word is sent for it.
+  last eight ``ahb_hclk`` cycles before the reset always starts such a slice.
 * The end of that slice is not recorded. The status fields, the counters and
   IRQ_STATUS keep their reset values, because the register file did not ask for
   the slice.

@@ -499,25 +499,28 @@ addresses 36 to 39 of each bank, and its first quad is models 148 to 151 at
 address 37.
 
 A slot keeps a flag for each quad that has been written since its load. When
-a load evicts a set, the slot is copied into one of two write-back buffers in
-the next cycle, after the last update of the old set has landed and as the
-first quad of the new set arrives. A buffer writes the flagged quads to the
-banks, one a cycle, in cycles in which no initialisation or load uses them. It
-drains in 0 to 4 cycles, and a set that was only read is dropped without a
-bank write.
+a load evicts a set, each quad of the slot is copied into the write-back
+buffer at the edge at which the same quad of the new set arrives, after the
+last update of the old set has landed. The buffer writes the flagged quads to
+the banks, one a cycle, in cycles in which no initialisation or load uses them
+and once the last quad has been copied. It drains in 0 to 4 cycles, and a set
+that was only read is dropped without a bank write.
 
-A set that is requested while a buffer still holds flagged quads of it loads
-from that buffer instead of from the banks. Its quads arrive in the same order
-and cycles as from the banks, and the buffer's flagged quads become the slot's
-written quads, so no bank read returns a stale model and each set has one
-copy to write back. A load that evicts a set waits only while both buffers
-hold flagged quads, or while ctx(S) lies in the set that it would evict. This
-wait is rare, because the set changes at most once for each coding unit. A model of the evicted set that is
+A set that is requested while the buffer still holds flagged quads of it loads
+from the buffer instead of from the banks. Each quad is read from the buffer
+in the cycle in which it reaches the slot, as the evicted set's quad takes its
+place there, so the two sets trade places. The buffer's flagged quads become
+the slot's written quads, so no bank read returns a stale model and each set
+has one copy to write back. A load that evicts a set waits while the buffer
+holds flagged quads of another set, or while ctx(S) lies in the set that it
+would evict. This wait is rare, because the set changes at most once for each
+coding unit, and a set that comes back soon after its eviction does not wait.
+A model of the evicted set that is
 read in the cycle of the eviction is marked invalid, so M never holds a model
 that the cache no longer updates.
 
 At ``engine_start`` the resident models take their initial values in the cache,
-both slots and the write-back buffers are emptied, and the banks are written
+both slots and the write-back buffer are emptied, and the banks are written
 with initial values, one word per bank a cycle for 64 cycles. Models never
 carry over from one slice to the next.
 
@@ -866,15 +869,20 @@ cycles after the core starts to take them. For example, a core reset of three
 edges with a START whose data phase ends 1.3 ns after ``rst_n`` rises gives a
 toggle that the core drops, and STATUS reads idle.
 
-A START taken just before a fabric reset can still reach the core, and the
-core's activity flag shows it in the fabric at most six fabric cycles later,
-with both synchronizers late. The fabric therefore remembers each START for
-eight fabric cycles in flops that the fabric reset does not clear, and after a
-fabric reset STATUS reads busy while one is remembered, while the core is
-active or while a done toggle is in flight. A slice that the core takes in this
-way reads busy until it ends, and its end is not recorded. A START that the
-core drops reads busy for at most eight cycles. A core reset clears the
-remembered STARTs, since the core drops them all.
+A fabric reset just after a START must not make the core drop that START,
+because the register file cannot tell afterwards whether the core took it.
+The fabric therefore remembers each START for eight fabric cycles in flops
+that the fabric reset does not clear. A fabric reset within those cycles
+clears neither the start toggle nor the fabric's flag, so the START reaches
+the core. Both are cleared at the first reset edge after the eight cycles,
+when the toggle has long arrived. After a fabric reset STATUS reads busy while
+a START is remembered, while the core is active or while a done toggle is in
+flight. The core's activity flag shows the slice in the fabric at most six
+fabric cycles after its START, with both synchronizers late, so busy reads 1
+until that slice ends, and its end is not recorded. A core reset clears the
+remembered STARTs, since the core drops them all. In a four-state simulation
+the start toggle is known once ``ahb_hresetn`` has been low at an
+``ahb_hclk`` edge from the sixth after ``rst_n`` falls.
 
 The ``ahb_hclk`` period must be more than 1.5 and less than 8/3 core periods
 (1.76 to 3.14 ns with ``clk`` at 850 MHz), so that both rows of the table hold,

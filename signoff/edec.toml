@@ -86,17 +86,17 @@ fails = "bench:run/test=early_end,case=early_end"
 [[fault]]
 name = "reset_async_clear"
 patch = "tests/faults/reset_async_clear.patch"
-fails = "bench:run/test=core_reset,case=reset,seed=4"
+fails = "bench:run/test=core_reset,case=reset,reset,seed=4"
 
 [[fault]]
 name = "reset_async_clear_at_transfer"
 patch = "tests/faults/reset_async_clear.patch"
-fails = "bench:run/test=reset_timing,case=reset,seed=7"
+fails = "bench:run/test=toggle_reset,reset_timing,case=reset,reset,seed=8"
 
 [[fault]]
 name = "fabric_running_from_reset"
 patch = "tests/faults/fabric_running_from_reset.patch"
-fails = "bench:run/test=toggle_reset,case=reset,seed=8"
+fails = "bench:run/test=toggle_reset,reset_timing,case=reset,reset,seed=8"
 
 # Bin counter that counts engine operations, judged against the model's count of each slice
 [[fault]]
