@@ -266,7 +266,7 @@ simulations behind it are in `runs/mutant_survivors.rst`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and `rtl/macros/` with the simulation models of the four macro kinds |
-| `tb/` | the self-checking top-level bench (twelve runs, listed in `design.json`), the four-state and scan-shift benches of the netlist, and the clock gate's model for them |
+| `tb/` | the self-checking top-level bench (twelve runs, listed in `design.json`), its top with late-resolving synchronizers, the four-state and scan-shift benches of the netlist, and the clock gate's model for them |
 | `model/` | the Python reference model and encoder, and the case generator |
 | `tests/cases/` | generated test cases (`FORMAT.rst` gives the layout), and the bad inputs that the project's own checks must reject |
 | `constraints/` | SDC for the `func` and `scan_shift` modes, in ps and fF |
@@ -305,6 +305,7 @@ files are read where they lie.
 | `SIGNOFF_FLAGS=--record` | lets `make signoff` renew `runs/signoff.csv` after a change that moves the main figures |
 | `make reports`, `make clock-reports` | timing at SS and FF in both modes on the placed and final databases, and clock insertion and skew at the port registers and macros |
 | `make check-layout`, `sim-xprop`, `sim-scan` | the project's own checks (each with a `-bad` target that must see it fail) |
+| `make sim-late-sync` | the bench's START trials around each reset (`core_reset_start`, `fabric_reset_start`) on the RTL under a top that makes chosen synchronizers resolve one edge late, on either clock, both, or one of a crossing's flag and toggle (`tb/late_sync_tb.sv`, `scripts/sim_late_sync.py`); the sign-off bench cannot reach inside the design, so these twelve runs stay outside it |
 | `tests/probes/eco_route/run.sh WORK [ZONE_UM]` | the incremental-route probe: a small routed layout (gcd, built by OpenROAD-flow-scripts' own make in `WORK`), five buffers added and routed by the project's incremental route, and the router's checker over the result in a fresh session; `ZONE_UM` 0 must leave markers (`runs/eco_route_probe.rst`) |
 | `make picture` | the layout pictures in `doc/` |
 | `make integration-tables`, `integration-tables-b0` | the pin and boundary tables of `doc/integration.rst` from A0's final database and views, and B0's boundary table from B0's views (`DOC_COMMIT` names the commit in their headers) |
