@@ -70,7 +70,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stalls +case=dense,skip_chroma,levels +seed=1",
+      "+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1",
       "+test=wide +case=wide,narrow,edge,template",
       "+test=slice_ends +case=slice_ends,truncated,past_picture",
       "+test=early_end +case=early_end",

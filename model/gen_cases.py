@@ -333,6 +333,66 @@ class TemplatePolicy(RandomPolicy):
         return srgx, srgy, values
 
 
+class TakeBackPolicy(RandomPolicy):
+    """Short CUs in 8x8 blocks whose luma sets take turns, so that a set evicted with written quads is
+    requested again before its write-back drains, and is later evicted and loaded from the banks again.
+
+    The blocks come in a round of six: a 4x8 CU and two 4x4 CUs with luma residuals, an 8x8 CU, the same
+    CUs without residuals, an 8x8 CU, two 4x8 CUs and an 8x8 CU. The 4x4 CUs of the third block take their
+    set back from the buffer with its gt1 quad still to be written, and write nothing to it, so the set
+    keeps only the buffer's flags. The two 4x8 CUs evict it for good, and the next round loads it from the
+    banks. A 4x8 CU can also be 8x4.
+    """
+
+    KINDS = ("residual", "single", "take_back", "single", "halves", "single")
+
+    def __init__(self, rng, slice_ctus):
+        super().__init__(rng, slice_ctus=slice_ctus, skip_probability=0.0, intra_probability=0.0)
+        self.blocks = 0
+        self.kinds = {}
+
+    def split(self, node, qt_allowed, options):
+        w = node["w"]
+        h = node["h"]
+        if w >= 16:
+            return "quad"
+        if w == 8 and h == 8:
+            kind = self.KINDS[self.blocks % len(self.KINDS)]
+            self.blocks += 1
+            self.kinds[(node["x"], node["y"])] = kind
+            return None if kind == "single" else self.rng.choice(options)
+        # The second half of a residual or take-back block splits into two 4x4 CUs
+        if not options:
+            return None
+        kind = self.kinds[(node["x"] & ~7, node["y"] & ~7)]
+        second = node["x"] & 4 or node["y"] & 4
+        return options[0] if kind in ("residual", "take_back") and second else None
+
+    def _residual_cu(self, cu):
+        return self.kinds[(cu["x"] & ~7, cu["y"] & ~7)] == "residual" and cu["w"] * cu["h"] == 16
+
+    def intra_mode(self, cu):
+        return 1, self.rng.randrange(2), 0, 0
+
+    def chroma_cbf(self, cu):
+        return 0, 0
+
+    def mvd(self, cu):
+        return 0, 0
+
+    def inter_cbf(self, cu, chroma):
+        return int(self._residual_cu(cu)), 0, 0
+
+    def cbf_y(self, cu, x, y, tw, th):
+        return self._residual_cu(cu)
+
+    def residual(self, component, cu, x, y, tw, th):
+        values = empty_block(tw, th)
+        for _ in range(self.rng.randint(1, 3)):
+            values[self.rng.randrange(th)][self.rng.randrange(tw)] = self.rng.choice((1, 2, 3, -1, -2, -3))
+        return region_of(values, tw, th) + (values,)
+
+
 def stale_window_flags(srgx, srgy, values):
     """Flags of a region whose context changes if the group decoded just before is read as class 0."""
     width = 4 * (srgx + 1)
@@ -640,6 +700,13 @@ def build_bubble(lanes, rng):
     return case
 
 
+def build_take_back(lanes, rng):
+    case = Case("take_back", Picture(128, 64), lanes)
+    case.add(SliceParameters(0, 0, False), TakeBackPolicy(rng, 2))
+    case.add(SliceParameters(0, 0, True), TakeBackPolicy(rng, 2))
+    return case
+
+
 BUILDERS = [
     ("workload", build_workload),
     ("levels", build_levels),
@@ -657,6 +724,7 @@ BUILDERS = [
     ("one_word", build_one_word),
     ("three_word", build_three_word),
     ("bubble", build_bubble),
+    ("take_back", build_take_back),
 ]
 
 
