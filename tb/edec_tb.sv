@@ -672,6 +672,61 @@ module edec_tb;
     end
   endtask
 
+  // Slice end seen by a read of STATUS in every ahb_hclk cycle
+  // Each read's address phase lies in the data phase of the read before. A
+  // read in the cycle in which the end is recorded returns the values after
+  // it, so busy must fall in the same read in which the end fields appear.
+  // irq changes at the same edge as IRQ_STATUS, so it must rise with them.
+  task automatic watch_slice_end(input int slice, input logic [31:0] fields_before);
+    logic [63:0] slice_end;
+    logic [31:0] fields_after;
+    logic [31:0] status;
+    logic        level;
+    logic        ended;
+    int          reads;
+    int          reads_after;
+    slice_end = slice_end_word(slice);
+    fields_after = {slice_end[57:42], 12'd0, slice_end[59:58], 2'b00};
+    if (fields_after == fields_before)
+      fail($sformatf("case %s: slice %0d ends with the STATUS fields %h of the slice before, so their change cannot be seen",
+                     case_name, slice, fields_after));
+    phase = $sformatf("reading STATUS in every ahb_hclk cycle while slice %0d decodes", slice);
+    ahb_align();
+    u_ahb.address_phase(1'b0, ADDR_STATUS, 3'd2);
+    @(posedge ahb_hclk);
+    #(AHB_HOLD_NS);
+    ended = 1'b0;
+    reads = 0;
+    reads_after = 0;
+    while (reads_after < 4) begin
+      @(posedge ahb_hclk);
+      status = ahb_hrdata;
+      level = irq;
+      #(AHB_HOLD_NS);
+      reads++;
+      if ((status & LAST_SLICE_FIELDS) == fields_after)
+        ended = 1'b1;
+      else if (ended)
+        fail($sformatf("slice %0d: STATUS reads %h in read %0d, after its end fields %h had appeared", slice, status, reads, fields_after));
+      else if ((status & LAST_SLICE_FIELDS) != fields_before)
+        fail($sformatf("slice %0d: STATUS reads %h in read %0d, with end fields that are neither %h before the end nor %h after it",
+                       slice, status, reads, fields_before, fields_after));
+      if (status[0] == ended)
+        fail($sformatf("slice %0d: STATUS reads %h in read %0d, with busy %b %s the end fields %h appear",
+                       slice, status, reads, status[0], ended ? "in or after the read in which" : "before", fields_after));
+      if (level != ended)
+        fail($sformatf("slice %0d: irq is %b in read %0d of STATUS (%h), but must rise with the end fields %h",
+                       slice, level, reads, status, fields_after));
+      if (ended)
+        reads_after++;
+      if (reads > 20000)
+        fail($sformatf("slice %0d: STATUS still reads %h after %0d reads", slice, status, reads));
+    end
+    u_ahb.bus_idle();
+    @(posedge ahb_hclk);
+    #(AHB_HOLD_NS);
+  endtask
+
   // Slices that end before their last word
   // When a slice is done while words of its tail are still to come, the
   // source stops until a while after the next START, so that the aligner
@@ -902,7 +957,17 @@ module edec_tb;
     expect_register(ADDR_STALL_COUNT, 32'h0, ALL, "STALL_COUNT after the slice that a fabric reset interrupted");
     irq_quiet = 1'b0;
     setup_registers();
-    run_slices(slice + 1, slice_total - 1);
+
+    // The next slice ends as after any START, though the reset left the
+    // core busy for a while
+    if (slice + 1 >= slice_total)
+      fail($sformatf("case %s: no slice follows slice %0d, in which the fabric reset came", case_name, slice));
+    start_slice(slice + 1, 1'b1);
+    watch_slice_end(slice + 1, 32'h0);
+    check_slice_end(slice + 1);
+    clear_interrupts(slice + 1);
+    wait_outputs(slice + 1);
+    run_slices(slice + 2, slice_total - 1);
   endtask
 
   // Checks after a reset of one side
