@@ -54,7 +54,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
      - Coefficients are decoded one 4x4 group at a time. The group's 16 values
        are held in flops and sent just after the group ends, and the level store keeps
        only an 8-bit level class a position for the template.
-     - ``+test=stalls +case=dense,skip_chroma,levels +seed=1``, with magnitudes of 32767 of both
+     - ``+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1``, with magnitudes of 32767 of both
        signs in every position of a group
    * - R3
      - Template members reached the bin loop through a write into a level
@@ -68,7 +68,7 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        decodes, and a group that is itself a neighbour is copied from its
        flops. The bin loop reads no macro.
      - ``+test=workload +case=workload`` for the rate, and
-       ``+test=stalls +case=dense,skip_chroma,levels +seed=1`` for dense 4x4, 8x8 and 32x32
+       ``+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1`` for dense 4x4, 8x8 and 32x32
        regions
    * - R4
      - When ``rst_n`` fell shortly before an edge, ``bs_ready`` stayed high
@@ -96,7 +96,9 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        an event (with R17 for short resets). The core captures the whole
        configuration at each start.
      - the ``+test=core_reset`` and ``+test=fabric_reset`` runs above, which
-       check ``irq``, STATUS and that no slice starts
+       check ``irq``, STATUS and that no slice starts. After the fabric reset,
+       STATUS is read in every ``ahb_hclk`` cycle up to the end of the next
+       slice, and busy must fall in the read in which its end appears
    * - R6
      - Macro clock pins could land on register leaf nets after clock tree
        synthesis. One 128x64 macro on a leaf built for 22 fF makes 72 fF, with
@@ -118,9 +120,11 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        buffer, and a set that is requested while its write-back is still
        pending loads from that buffer, so no bank read returns a stale
        model.
-     - ``+test=stalls +case=dense,skip_chroma,levels +seed=1``, whose skipped CUs and
+     - ``+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1``, whose skipped CUs and
        one-coefficient chroma units show a stale model as a mismatch against
-       the reference model
+       the reference model. Its take_back case has 4x4, 4x8 and 8x8 CUs in
+       turn, so the 4x4 set is taken back from the buffer 42 times with its gt1
+       quad written, then evicted and loaded from the banks again
    * - R8
      - ``bs_last`` had no place in the FIFO. A slice whose
        ``end_of_slice_flag`` lay near the end of its last word stalled waiting

@@ -24,6 +24,7 @@ drt-trial   commit 5cfa659, trial tree        droute     -29.1     --           
 pass-1      commit 1160d7b to 89f29d7         groute     -15.0     --           -18.1     0         --      66,377
 pass-1      same                              droute     --        --           --        --        3,632   --
 mutants     commit 18b9ea6                    RTL bench  --        --           --        --        --      --
+mutants-2   RTL of 11b2240, new checks        RTL bench  --        --           --        --        --      --
 pass-2      commit cb09496 to c8d4b27         placement  +0.9      0.0          --        --        --      54,701
 pass-2      same                              tree       +10.6     --           -52.4     --        --      62,027
 pass-2      same                              groute     -1.4      --           -15.5     0         --      62,647
@@ -78,7 +79,7 @@ b0-10       same, run 6, by hand              signoff    +9.8      0            
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
 place-3), ``bypass_end.rst`` (bypass-end), ``reset_crossings.rst`` (reset, with
-its bench runs before and after), ``mutant_survivors.rst`` (mutants),
+its bench runs before and after), ``mutant_survivors.rst`` (mutants, mutants-2),
 ``first_pass.rst`` (cts-trial, drt-trial, pass-1), ``second_pass.rst``
 (pass-2), ``route_repair.rst`` (repair-7 and the trials before it),
 ``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),

@@ -248,18 +248,18 @@ that cannot fill, so it judges only cases shorter than the FIFO, which every
 reset case is. After the fall, `se_valid` and `cg_valid` are judged only by
 the hold rule, when a word waits for ready. The bench, coverage and mutant lines of the
 table come from `signoff run signoff/edec.toml --only bench,coverage,mutants
--j 2` at commit 18b9ea6. Its mutant draw leaves the same five survivors as the
-draw of commit 5cfa659. Each of them was traced, and none can change
-a port, so no test can catch them, and they stay listed. The reasoning and the
-simulations behind it are in `runs/mutant_survivors.rst`.
+-j 2` at commit 18b9ea6. The mutant draw of the RTL of commit 11b2240 catches
+29 of 30, and 18 of 20 in control, since the stalls run has the take_back case
+and the fabric_reset run reads STATUS in every cycle around a slice end. Its
+three survivors were traced, and none can change a port, so no test can catch
+them, and they stay listed. The reasoning and the simulations behind it are in
+`runs/mutant_survivors.rst`.
 
 | mutant | change | why no port shows it |
 |---|---|---|
 | 3 | clock gate of the remainder of position 6 enabled in every cycle (`rtl/cg_emit.sv`) | the register still loads only on `level_write[6]`, which never rises without `level_gate[6]` |
-| 8 | bit 2 of the width of the first part of an extended quad-tree split inverted, in the step from N0 with a bin of 0 (`rtl/syntax_pkg.sv`) | that part is used only when N0 is at `mt_split_dir` after an `mt_split_type` of 1, and N0 always follows a bin of 0 |
-| 25 | quad 2 of a slot marked as written when a load evicts its set (`u_ctx.quad_dirty`) | the quad goes back to the banks unchanged, and the extra write holds the next evicting load back by at most a cycle, well before that set's first coefficient bin |
 | 91 | `u_nbr.do_write` stuck at 1 (`rtl/nbr_store.sv`) | the extra writes come at the first CTU of a slice and in pictures one or two CTUs wide, and every row entry that a slice reads was written by that slice after its first CTU |
-| 107 | `min3` of the luma transform-unit size always 5, in the step from N0 with a bin of 0 (`rtl/syntax_pkg.sv`) | only a `cbf_y` of 1 starts a luma transform unit, so that step never uses the size |
+| 108 | `min3` of the luma transform-unit size always 5, in the step from N0 with a bin of 0 (`rtl/syntax_pkg.sv`) | only a `cbf_y` of 1 starts a luma transform unit, so that step never uses the size |
 
 ## Layout of the repository
 
