@@ -222,8 +222,12 @@ for byte the views that its commands had written by hand before.
 
 ### RTL freeze
 
-The RTL is frozen at commit 47788e6. A later RTL change needs a reason from a
-report, a review or a failing test. The outline follows from the cell area
+The RTL was frozen at commit 47788e6 and changed at commits 649ebb5 and
+6c43ef4 for three faults that bench runs showed: a START that a reset of
+either side could lose or let the core decode while STATUS read idle
+(`core_reset_start`, `fabric_reset_start`), and a bubble between bins when a
+luma set came back soon after its eviction (`throughput` on the bubble case).
+A later RTL change needs a reason from a report, a review or a failing test. The outline follows from the cell area
 that placement starts from, with every flop counted at its scan twin's area
 (`build/edec/reports/outline.rpt` of the run above):
 
