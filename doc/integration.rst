@@ -12,7 +12,10 @@ make target are listed in "edec hand-off views". What the ports do is given in
 reset, test and supply the block.
 
 The figures come from the tenth full pass of A0 at commit 1194184, which
-signed off. Timing, clock arrivals, power and drop are those of its whole
+signed off. The RTL has changed since in the register file's reset crossings
+and the context store, so these figures stand for the earlier layout until
+the current RTL's layout is signed off. The pins, clocks and resets are the
+same. Timing, clock arrivals, power and drop are those of its whole
 sign-off run (run 5 of the run record "Tenth full pass: A0 signed off"), and
 the pin tables and port timing are read from its final database and from
 Liberty views written from it by the commands of ``make views`` (run by hand

@@ -21,56 +21,45 @@ neighbour row in blue, the context banks in red and the level store in green.
 
 ## Status
 
-**A0 and B0 are each signed off; release 1.0 is not.**
+**Not signed off at the current RTL.** The RTL changed after the layout that
+was signed off (README, "RTL freeze"), so A0 and B0 must be laid out and
+signed off again, and release 1.0 waits for that.
 
-A0: the tenth full pass (`runs/tenth_pass.rst`) ran
-`make -j2 signoff THREADS=12 ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 1194184, never moved forward, and its A0 half ended
-in `SIGNOFF PASS edec: 28 passed` (run 5; lock, frozen, antenna, rebuilt,
-levels and record not applicable: the checkout lay outside the folder that
-holds the lock, and `--record` wrote `runs/signoff.csv` in place of comparing
-it). The project's eight own checks passed in the same run. It took 165 min
-of stages from the RTL to the final reports on a 15-core machine, then 6 min
-of own checks and 21 min of sign-off. `signoff run --only lock` from the
-repository's own checkout passed separately. Later, `signoff run
-signoff/edec.toml --release` on the same build gave `SIGNOFF PASS edec: 29
-passed` (record now compared; lock, frozen, antenna, rebuilt and levels not
-applicable), and B0's release run on its database below `SIGNOFF PASS
-edec_b0: 29 passed`.
+Current RTL (commit 6c43ef4 and later, whose changes since lie outside the
+flow's inputs): the bench's twelve runs pass, with the new START trials
+around each reset and the throughput run on the bubble case, and so do
+`make sim-late-sync` and the sign-off tool's design, bench, coverage and
+mutant checks (`make ci` passed with an empty `HOME` at commit 4ad141a, in
+16 min 34 s at `nice` 19 beside a layout run). The eleventh full pass
+(`runs/eleventh_pass.rst`) builds A0 of it by `make -j3 signoff release`
+from a clean clone. It reached its post-route repair, whose own timing
+ended at setup +0.48 ps and hold +8.01 ps before the whole route after it,
+and that route was still running when these lines were written. No sign-off
+run of the current RTL's layout exists yet, and B0 has not been run on it.
 
-B0: the change on the tenth pass's final database (`runs/b0_eco.rst`) gave
-`SIGNOFF PASS edec_b0: 28 passed` (run 6), and its nine own checks passed.
-It ran one round (cde17b2): the shift-mode and functional repairs with 10 ps
-and 20% margins, the whole route with the clock wires kept, one marker route
-for the route's last 2 violations (f3cb332), and the swap session (08df735).
-`make b0` ran up to the whole route in the tenth pass's build folder, with
-A0's final files held as they were; the steps after it, the own checks and
-the sign-off run were run by hand with the Makefile's commands of commit
-0235752. A second `make` of the B0 recipe alone (commit b6d8493, same
-folder, A0's final files held) then ran every step by make, the marker
-route and swap session included, and wrote a final DEF and netlist equal
-byte for byte to run 6's. B0 moved 38 placed cells (goal at most 1,238), added 1,409 cells,
-and holds hold buffers of A0 and B0 together at 4.20% of the standard-cell
-area; hold at FF passes by 1.02 ps, setup at SS by 9.8 ps, and no data pin is
-over 110 ps (worst 107.0 ps).
+The figures under "Targets" and "Whole sign-off runs" belong to the layout of
+the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
+edec, run 5, and `--release` passed) and B0 on it (run 6, SIGNOFF PASS
+edec_b0, and `--release` passed). They describe what the flow achieved on a
+design of the same size, not the current one.
 
 Still open:
 
-* **Release 1.0**: both revisions from one clean `make signoff` of one
-  commit, their release runs, and the tag. No such run has been made; A0's
-  and B0's figures come from two runs on one build folder, as above. On this
-  machine the release run should take about 165 min of A0 stages, about
-  85 min of B0 (one round) and B0's 15 min of checks and sign-off, about
-  4.5 hours in all; that is an estimate from the runs above, not a measured
-  run.
+* **A0 and B0 of the current RTL**: the eleventh pass's whole route, swap
+  session and fill, then `make signoff-a0`, B0 on its final database with
+  `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
+  final database's standard cells (the goal of 1,238 is the tenth pass's),
+  `make signoff-b0`, both release runs, and the tag of release 1.0.
 * **Skew at the port registers** (architecture target 30 ps from the mean):
-  sign-off reads 50.7 ps at SS, 38.2 ps at TT and 31.9 ps at FF on the
-  `core_clk` port registers of A0, and 51.6, 38.9 and 32.5 ps on B0 (its own
-  bar of 58.8 ps passes). Missed in every pass; a row of `signoff/pending`
-  (project key `target:port_skew`).
-* Hold margins at sign-off are thin: A0's `scan_shift` hold at FF passes by
-  0.007 ps (`ahb_hwdata[23]` to `u_regs.pic_height[7]/D`) and B0's hold at FF
-  by 1.02 ps in both modes (`slice_ctus[6]` to `u_regs.done_data[102]/D`).
+  the tenth pass read 50.7 ps at SS, 38.2 ps at TT and 31.9 ps at FF on A0,
+  and 51.6, 38.9 and 32.5 ps on B0 (sign-off's own bar of 58.8 ps passes).
+  Missed in every pass; a row of `signoff/pending` (`target:port_skew`).
+* Hold margins at sign-off were thin on the tenth pass: A0's `scan_shift`
+  hold at FF passed by 0.007 ps and B0's by 1.02 ps.
+* The take-back path of the context store adds a select from
+  `u_ctx.read_quad` into the model summary beside the bank read. It was the
+  worst setup path of the eleventh pass's functional repair (-65.1 ps before
+  it, +0.48 ps after).
 
 Earlier passes and trials are recorded in `runs/` (`runs/runs.rst` lists
 them). The post-route repair with the whole route after it is described in
@@ -96,7 +85,8 @@ block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-A0 figures are from whole sign-off run 5 (the tenth pass, commit 1194184,
+These figures belong to the layout of the RTL before its change at commits
+649ebb5 and 6c43ef4 (Status), with the bench of that time. A0 figures are from whole sign-off run 5 (the tenth pass, commit 1194184,
 `runs/tenth_pass.rst`) and the project's own checks in the same `make
 signoff`. B0 figures are from whole sign-off run 6 and B0's own checks, on
 the B0 change of the tenth pass's final database (commits cde17b2 to 0235752,
