@@ -1195,15 +1195,18 @@ data-path cells on the routed A0 database for 10 ps of hold uncertainty and a
 110 ps transition limit. It moves at most 2% of the placed standard cells, and
 the hold buffers stay under 10% of the standard-cell area.
 
-Sign-off counts 62,647 placed standard cells on the final database of the
-second full pass, with fill and taps left out, so B0 may move at most 2% of
-them, 1,252 cells rounded down. ``signoff/edec_b0.toml`` holds this as its
-goal on ``cells_moved``. The hold-buffer limit counts A0's and B0's buffers
-together against the standard-cell area after the ECO. On that database A0's
-6,616 hold buffers take 482.4 um2 of 8,331.7 um2 (5.79%), so with nothing
-else added B0 has room for x um2 of buffers where 482.4 + x is at most 10% of
-8,331.7 + x, which gives 389.7 um2, or about 5,300 ``BUFx2_ASAP7_75t_L`` of
-0.0729 um2. ``make check-hold-buffers`` measures the share on any database.
+B0 may move at most 2% of the standard cells that sign-off counts on A0's
+final database, with fill and taps left out, rounded down.
+``signoff/edec_b0.toml`` holds this as its goal on ``cells_moved``, with the
+count it comes from, and it is taken again whenever A0 is laid out again. For
+example, the tenth pass's 61,935 cells give 1,238. The hold-buffer limit
+counts A0's and B0's buffers together against the standard-cell area after
+the ECO. With A0's buffers taking an area h of a standard-cell area c, B0 has
+room for x um2 of buffers where h + x is at most 10% of c + x, so
+x = (0.1 c - h) / 0.9. On the tenth pass's final database A0's 4,332 hold
+buffers took 3.75% of the area, which left B0 room for about 6.9% of it.
+``make check-hold-buffers`` measures the share on any database, and counts the
+repair's ``hold<n>`` buffers and the ECO's ``hold_<prefix>_<n>`` buffers.
 
 Throughput
 ----------
