@@ -78,3 +78,9 @@ Stage times (``scripts/stage_times.py``) up to the detailed route::
     cts.odb                      8.8 min
     groute.odb                  11.2 min
     routed.odb                 117.5 min
+
+The whole route after the repair (``flow/eco_full_route.tcl``, 14 threads)
+left 26,093 and then 1,871 violations in its first two passes, against
+20,898 and 1,774 on the tenth pass, and was in its third pass when this
+record was written. The swap session, fill, the final reports, the own checks
+and the sign-off runs had not run, so the pass has no sign-off figure yet.

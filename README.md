@@ -33,8 +33,9 @@ mutant checks (`make ci` passed with an empty `HOME` at commit 4ad141a, in
 16 min 34 s at `nice` 19 beside a layout run). The eleventh full pass
 (`runs/eleventh_pass.rst`) builds A0 of it by `make -j3 signoff release`
 from a clean clone. It reached its post-route repair, whose own timing
-ended at setup +0.48 ps and hold +8.01 ps before the whole route after it,
-and that route was still running when these lines were written. No sign-off
+ended at setup +0.48 ps and hold +8.01 ps before the whole route after it.
+That route was in its third pass, after 26,093 and 1,871 violations, when
+these lines were written. No sign-off
 run of the current RTL's layout exists yet, and B0 has not been run on it.
 
 The figures under "Targets" and "Whole sign-off runs" belong to the layout of
