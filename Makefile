@@ -112,10 +112,15 @@ $(BUILD)/clock.stamp: scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc 
 
 # Stages
 # Each stage's wall time goes to logs/stage_times.txt, for the run records
+# A stage whose first prerequisite is its stamp moves the stamp aside while it runs and puts it back when it ends.
+# A stage that is cut off (a killed make leaves its half-written checkpoint, newer than the stamp) or that fails
+# then has no stamp, and the next make writes a new one and runs the stage again.
 define stage_start
 	@mkdir -p $(LOGS); echo "$$(date +%s) start $(notdir $@)" >> $(LOGS)/stage_times.txt
+	@case "$<" in *.stamp) mv $< $<.held;; esac
 endef
 define stage_end
+	@case "$<" in *.stamp) mv $<.held $<;; esac
 	@echo "$$(date +%s) end $(notdir $@)" >> $(LOGS)/stage_times.txt
 endef
 
@@ -434,7 +439,7 @@ ifeq ($(filter $(B0_ROUNDS),1 2),)
 $(error B0_ROUNDS must be 1 or 2, not $(B0_ROUNDS))
 endif
 $(B0_BUILD)/final.odb: $(B0_BUILD)/b0.stamp
-	@mkdir -p $(B0_LOGS); echo "$$(date +%s) start b0" >> $(LOGS)/stage_times.txt
+	@mkdir -p $(B0_LOGS); echo "$$(date +%s) start b0" >> $(LOGS)/stage_times.txt; mv $< $<.held
 	$(call b0_round,1,$(BUILD)/final.odb)
 	BUILD_DIR=$(B0_BUILD) FROM=round1 $(OPENROAD) flow/extract.tcl > $(B0_LOGS)/extract_round1.log 2>&1 \
 	  || { tail -n 5 $(B0_LOGS)/extract_round1.log; exit 1; }
@@ -447,7 +452,7 @@ endif
 	  | tee $(B0_LOGS)/b0_swap.log | { grep -E '^route_swap:|^worst|ERROR|Error' || true; }
 	BUILD_DIR=$(B0_BUILD) ROUND=$(B0_ROUNDS) $(OPENROAD) eco/b0_finish.tcl 2>&1 | tee $(B0_LOGS)/b0_finish.log \
 	  | { grep -E 'DPL-|ERROR|Error' || true; }
-	@echo "$$(date +%s) end b0" >> $(LOGS)/stage_times.txt
+	@mv $<.held $<; echo "$$(date +%s) end b0" >> $(LOGS)/stage_times.txt
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v $(B0_BUILD)/final_logic.v $(B0_BUILD)/final.spef: $(B0_BUILD)/final.odb
 	@test -f $@
