@@ -81,10 +81,16 @@ $(BUILD)/repair.stamp: flow/route_repair_shift.tcl flow/route_repair.tcl flow/ec
   flow/extract.tcl $(SETTINGS) constraints/func.sdc constraints/scan_shift.sdc $(BUILD)/routed.odb FORCE
 	$(call stamp,openroad -version)
 
+# The routed checkpoints took hours each, so a failed recipe leaves them for inspection rather than deleting them
+# (.DELETE_ON_ERROR); the stamp moved aside while a stage runs makes the next make run the stage again.
+.PRECIOUS: $(BUILD)/routed.odb $(BUILD)/repaired.odb $(BUILD)/final.odb
+
 # The post-route repair runs between the detailed route and fill; ROUTE_REPAIR=0 leaves it out. The repair's session
 # routes nothing. With no cell changed but threshold swaps, which keep every pin, the routed wires stand; otherwise
 # flow/eco_full_route.tcl takes up every signal net's wires, keeps the clock nets', and runs the whole detailed route
-# again on the repaired placement (ECO_ROUTE=full, the default). flow/route_swap.tcl then gives the drivers of pins
+# again on the repaired placement (ECO_ROUTE=full, the default); if that route leaves violations, up to three rounds
+# route the nets at its last markers again with every other wire held (flow/eco_marker_route.tcl, as in B0), since
+# the eleventh pass's route stopped at one violation from its fifth pass on. flow/route_swap.tcl then gives the drivers of pins
 # that the new route took over the transition limit their threshold twins, on that route's extraction; this moves
 # nothing. ECO_ROUTE=zone runs the incremental route of flow/eco_zone.tcl instead, whose held wires the router cannot
 # see: no trial of it ended clean in sign-off's routing check (runs/route_repair.rst, runs/seventh_pass.rst).
@@ -200,6 +206,9 @@ $(BUILD)/repaired.odb: $(BUILD)/repair.stamp
 ifeq ($(ECO_ROUTE),full)
 	FROM=repaired PREFIX=route_repair $(OPENROAD) flow/eco_full_route.tcl 2>&1 | tee $(LOGS)/route_repair_route.log \
 	  | { grep -E '^route_repair:|DRT-0199|ERROR|Error' || true; }
+	for marker in 1 2 3; do [ "$$(cat $(BUILD)/reports/route_repair_left.txt)" = 0 ] && break; \
+	  FROM=repaired PREFIX=route_repair ROUND=$$marker $(OPENROAD) flow/eco_marker_route.tcl 2>&1 \
+	    | tee $(LOGS)/route_repair_marker$$marker.log | { grep -E '^route_repair:|ERROR|Error' || true; }; done
 	FROM=repaired $(OPENROAD) flow/extract.tcl > $(LOGS)/extract_repaired.log 2>&1 \
 	  || { tail -n 5 $(LOGS)/extract_repaired.log; exit 1; }
 	FROM=repaired $(OPENROAD) flow/route_swap.tcl 2>&1 | tee $(LOGS)/route_swap.log \
@@ -383,6 +392,7 @@ check-hold-buffers-bad: $$(DB)
 # B0 change on the final A0 database (eco/), into build/edec_b0
 # The B0 constraints are written from A0's by eco/constraints/b0_sdc.tcl and committed with it.
 B0_BUILD := build/edec_b0
+.PRECIOUS: $(B0_BUILD)/final.odb
 B0_START ?= $(BUILD)/final.odb
 B0_SDC := eco/constraints/func.sdc eco/constraints/scan_shift.sdc
 B0_ENV := BUILD_DIR=$(B0_BUILD) A0=$(BUILD)
