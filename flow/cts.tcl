@@ -26,6 +26,94 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins held out of the tree"
 
+# Clock gates are cloned by location
+# A gate's flops follow their data, not their gate: each entry of the context store's resident models spreads its
+# 34 flops along the whole bottom of the core (2 to 183 um in x on the eleventh pass). The tree behind such a gate
+# was built on the placement estimate, its global route then took the long leaf nets round the crowded rows, and
+# entries' flops were clocked 145 ps apart at FF: hold repair then added about 3,800 buffers in that strip
+# (runs/eleventh_pass.rst). So before the tree is built, each gate whose flops span more than clock_gate_span_um
+# (width and height added) is copied, with the same clock, enable and test enable, and its flops are halved along
+# the longer side until no group spans more; each copy stands at its group's centre, and the top tree brings the
+# clock to each. Enables and test enables only gain fanout; every flop keeps a gate of the same function.
+# On the eleventh pass's placement, at 80 um, the global route's last estimate went from -210.4 to -158.3 ps of
+# setup, from -101.9 to -12.7 ps of hold and from 631 to 414 pins over the transition limit; at 40 um (819
+# copies) it was worse than without (runs/eleventh_pass.rst, trials gate-80 and gate-40). clock_gate_span_um 0
+# leaves the gates as synthesis gave them.
+proc centroid {sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+proc gate_groups {sinks limit dbu} {
+  set done {}
+  set work [list $sinks]
+  while {[llength $work]} {
+    set group [lindex $work 0]
+    set work [lrange $work 1 end]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 || $width + $height <= $limit * $dbu} {
+      lappend done $group
+      continue
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend work [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $done
+}
+set dbu [$block getDefUnits]
+set gates_cloned 0
+set gate_copies 0
+foreach inst [expr {$clock_gate_span_um > 0 ? [$block getInsts] : {}}] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "cts: no location for [[$iterm getInst] getName] on [$gclk getName]" }
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [gate_groups $sinks $clock_gate_span_um $dbu]
+  if {[llength $groups] < 2} continue
+  incr gates_cloned
+  set copy 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_loc$copy"]
+      set net [odb::dbNet_create $block "[$gclk getName]_loc$copy"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+if {$clock_gate_span_um > 0} {
+  detailed_placement
+  puts "cts: $gates_cloned clock gates cloned by location, $gate_copies copies, no gate's flops span over $clock_gate_span_um um"
+}
+
 # The platform's clock wire estimate is for M2; the tree routes on M4 to M7
 # The builder finds no layout for its dummy loads with two corners loaded (CTS-0118), so it balances without them.
 set_wire_rc -clock -layer M5
@@ -65,15 +153,6 @@ proc long_leaves {block limit} {
     }
   }
   return $found
-}
-proc centroid {sinks} {
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
-  }
-  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 set split 0
 while {[llength [set found [long_leaves $block $clock_leaf_span_um]]]} {

@@ -126,6 +126,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 set clock_leaf_span_um 40
+# A clock gate whose flops span more than this (width and height added) is copied by location before the tree
+# is built (flow/cts.tcl); 0 leaves the gates as synthesis gave them. 80 um gave the best global route of the
+# trials on the eleventh pass's placement; no pass has yet been routed or signed off with it.
+set clock_gate_span_um 80
 # Clock nets are mended until their slowest load reads at most this at SS on the placement estimate, which read
 # 94.4 ps on the pin that the fourth pass's routed layout gave 144.2 ps: 65 ps stands for about 100 ps routed,
 # under 110 (flow/clock_slew.tcl)

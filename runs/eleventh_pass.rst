@@ -79,8 +79,106 @@ Stage times (``scripts/stage_times.py``) up to the detailed route::
     groute.odb                  11.2 min
     routed.odb                 117.5 min
 
+The whole route after the repair was cut off in its third pass. ``make`` was
+started again in the same build folder at commit 2956445, whose changes since
+1e97d34 lie in the documents. The cut-off stage had left ``repaired.odb``
+newer than its stamp, so that file was removed by hand, or ``make`` would have
+taken the stage as finished (the Makefile now moves a stage's stamp aside
+while the stage runs). The repair stage ran again from the detailed route and
+repeated its figures to the last digit: shift-mode hold at FF -85.17 ps to
++8.01 ps with 1,831 hold buffers, TT +10.80 ps with none, and the functional
+repair's +0.48 ps setup and +8.01 ps hold, with 2,345 cells added, resized or
+moved.
+
 The whole route after the repair (``flow/eco_full_route.tcl``, 14 threads)
-left 26,093 and then 1,871 violations in its first two passes, against
-20,898 and 1,774 on the tenth pass, and was in its third pass when this
-record was written. The swap session, fill, the final reports, the own checks
-and the sign-off runs had not run, so the pass has no sign-off figure yet.
+took 2 h 9 min. Its passes left 26,093, 1,871, 1,148, 18, 4 and 4
+violations, and 1 from the sixth pass to the last: an end-of-line keep-out on
+M4 at (147.10, 4.73) between net ``_52123_`` and the ``read_data[26]`` pin of
+level bank 3. The swap session on its extraction read::
+
+    route_swap: before the swaps
+    worst slack max -42.18
+    worst slack min -3.82
+    route_swap: 123 pins over the transition limit of the constraints
+    route_swap: 14 drivers swapped, 112 pins left over 145.5 ps
+    route_swap: 52 cells swapped for setup
+    route_swap: after the swaps
+    worst slack max 3.01
+    worst slack min -3.82
+    route_swap: 103 pins over the transition limit of the constraints
+
+The stage then failed on the one violation left, and ``.DELETE_ON_ERROR``
+removed ``repaired.odb``. The Makefile now runs up to three rounds of
+``flow/eco_marker_route.tcl`` on such markers, as B0 does, and keeps the
+routed checkpoints when a recipe fails. That would not have closed this pass:
+the worst pins over the limit were clock pins of the context store's gated
+trees, ``clkbuf_split_319/A`` at 246.2 ps and
+``clkbuf_2_3__f_u_ctx.resident_entry[23].gate.gclk/A`` at 244.0 ps, whose
+wires the whole route keeps, and hold was -3.82 ps in the flow's own timing.
+The pass has no final database, and no sign-off run was made.
+
+What the layout shows
+---------------------
+
+The figures below come from scripts run by hand on the pass's checkpoints,
+which are not part of the flow: a global route of ``groute.odb`` again, with
+the flow's layer adjustments, and OpenSTA on its estimate; clock arrivals at
+each clock gate on ``cts.odb`` at FF; and pictures of the placed flops by
+group. On that route the worst setup path at SS (-157.3 ps) runs from
+``se_room`` through the sequencer's context index into the read ports of the
+context store and ends at ``u_ctx.model_q[29]``, with wires of 140 ps and
+106 ps between placement buffers. The worst hold path at FF (-82.1 ps) is a
+scan path between two flops of the resident models,
+``u_ctx.resident[855]`` clocked at 225.3 ps and ``u_ctx.resident[957]`` at
+369.7 ps. The late branch runs from the gate of entry 35 through nets of
+50.1 fF and 41.3 fF, which add 101.4 ps and 63.0 ps. 528 pins were over
+150 ps at SS, up to 549 ps, on nets such as ``net11400``: a BUFx5 at
+(98, 18) with 13 loads inside 51 x 11 um and 45.1 fF of wire, three to four
+times its pins' span.
+
+The 2,176 flops of the 64 resident entries fill the strip along the south edge
+of the core, from x = 2 to 183 um and y = 2 to 29 um, and each entry's 34
+flops span that whole width. Each entry has one clock gate near (90, 14), so
+its tree reaches across the core. On ``cts.odb`` those flops were clocked from
+198 to 223 ps at FF on the placement estimate, so the spread of 145 ps comes
+from the routed wires. The tenth pass's RTL, built to its global route again
+on this machine from commit 1194184, repeated that pass's estimate to the
+digit (-64.58 ps setup, -7.32 ps hold, 32 pins), and its placement put the
+resident flops in the same strip. What differs is the sequencer: on this pass
+part of ``u_seq`` sits in the 10 um channels between the neighbour-row banks
+along the north edge, which also carry those banks' pins, and farther from the
+context store.
+
+Trials at the clock tree
+------------------------
+
+Two trials cloned each clock gate by location before the tree was built
+(``flow/cts.tcl``, ``clock_gate_span_um``, now 80 by default). A gate whose
+flops span more than the setting, width and height added, gets copies with the
+same clock, enable and test enable, and its flops are halved along the longer
+side until no group spans more. Each trial started from this pass's
+``placed.odb`` and ran the clock-tree and global-route stages' commands by
+hand on 7 threads.
+
+=======  ===========  ===========  ============  =====================================
+trial    gate copies  leaf splits  clock-slew    global route, last estimate
+                                   changes
+=======  ===========  ===========  ============  =====================================
+none     --           585          46            -210.43 setup, -101.90 hold, 631 pins
+gate-80  247          242          1             -158.32 setup, -12.73 hold, 414 pins
+gate-40  819          10           0             -218.04 setup, -89.45 hold, 1,372 pins
+=======  ===========  ===========  ============  =====================================
+
+Cloning tidied the tree: before the tree's repair, hold read -104.40 ps at
+80 um and -77.98 ps at 40 um, against -108.49 ps without, and setup -130.90
+and -115.69 ps against -139.54 ps. At 80 um every figure of the last global
+route improved, hold most of all, but setup stayed 94 ps short of the tenth
+pass's, and the repair on the route's first estimate ended at -16.13 ps of
+setup with hold left at -18.14 ps. At 40 um the 819 copies made the last
+route worse than without, though its first estimate repaired to +5.07 ps.
+In every case the route after the hold repair and legalization read much
+worse than the one before it, which points at crowding in the south strip and
+the channels as well as at the tree. So the step is on at 80 um, and the next
+pass also needs a change of the placement of the context store and the
+sequencer, judged at global route. No trial was routed in detail, and none was
+judged by sign-off's checks, among them the equivalence of the cloned gates.

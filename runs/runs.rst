@@ -79,6 +79,10 @@ pass-11a    commit 649ebb5, clean             groute     -102.5    --           
 pass-11     commit 6c43ef4, clean             groute     -210.4    --           -101.9    0         --      55,657
 pass-11     same                              droute     --        --           --        --        2       --
 pass-11     same                              repair     +0.5      --           +8.0      --        --      --
+pass-11     same, again at 2956445            droute     +3.0      --           -3.8      --        1       --
+pass-10b    commit 1194184 again, to groute   groute     -64.6     --           -7.3      0         --      --
+gate-80     pass-11 placed db, gates at 80    groute     -158.3    --           -12.7     0         --      --
+gate-40     pass-11 placed db, gates at 40    groute     -218.0    --           -89.5     0         --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
@@ -89,6 +93,6 @@ its bench runs before and after), ``mutant_survivors.rst`` (mutants, mutants-2),
 ``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),
 ``fourth_pass.rst`` (pass-4), ``route_repair.rst`` (repair-p4), ``fifth_pass.rst`` (pass-5, stopped in the repair with ``DRT-1231``), ``sixth_pass.rst`` (pass-6, stopped in the
 detailed route by the session's end; its DRC figure is the router's count after its third pass), ``b0_eco.rst`` (b0-trial), ``seventh_session.rst`` (adj-1, whose repair row gives the
-shift mode's hold at FF; tree-7), ``eco_route_probe.rst`` (the incremental route on a small layout), ``seventh_pass.rst`` (pass-7, moved forward three times while it ran, and in its incremental route at the session's end; its repair row gives the shift mode's hold at FF), ``eco_full_route.rst`` (reroute-1: the whole route after the repair; gr-11), ``eighth_pass.rst`` (pass-8, stopped after its detailed route; repair-8, the post-route repair at wider margins, and the probes that set them), ``ninth_pass.rst`` (pass-9: stopped by its final report, then a whole sign-off run by hand on its final database; the swap session's lookup fix tried on its layout), ``tenth_pass.rst`` (pass-10: run 5, A0 signed off; its repair row gives the figures after the swap session), ``eleventh_pass.rst`` (pass-11a, stopped in its detailed route; pass-11, whose repair row gives the repair session's own timing before the whole route after it), ``b0_eco.rst`` (b0-10: B0 on pass-10's final database, one round; its repair row's hold is the shift mode's at FF before the repair, and its run 6 was started by hand), ``ci_time.rst`` (the time of ``make
+shift mode's hold at FF; tree-7), ``eco_route_probe.rst`` (the incremental route on a small layout), ``seventh_pass.rst`` (pass-7, moved forward three times while it ran, and in its incremental route at the session's end; its repair row gives the shift mode's hold at FF), ``eco_full_route.rst`` (reroute-1: the whole route after the repair; gr-11), ``eighth_pass.rst`` (pass-8, stopped after its detailed route; repair-8, the post-route repair at wider margins, and the probes that set them), ``ninth_pass.rst`` (pass-9: stopped by its final report, then a whole sign-off run by hand on its final database; the swap session's lookup fix tried on its layout), ``tenth_pass.rst`` (pass-10: run 5, A0 signed off; its repair row gives the figures after the swap session), ``eleventh_pass.rst`` (pass-11a, stopped in its detailed route; pass-11, whose repair row gives the repair session's own timing before the whole route after it, and whose second droute row gives the swap session's figures on the whole route after the repair, which stopped at one violation; pass-10b, the tenth pass's RTL and flow built again to its global route; gate-80 and gate-40, clock gates cloned by location), ``b0_eco.rst`` (b0-10: B0 on pass-10's final database, one round; its repair row's hold is the shift mode's at FF before the repair, and its run 6 was started by hand), ``ci_time.rst`` (the time of ``make
 ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run 5 (the tenth pass, rows ``edec``) and run 6 (B0 of the tenth pass, rows ``edec_b0``), as ``signoff run --record`` wrote them.

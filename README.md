@@ -29,14 +29,25 @@ Current RTL (commit 6c43ef4 and later, whose changes since lie outside the
 flow's inputs): the bench's twelve runs pass, with the new START trials
 around each reset and the throughput run on the bubble case, and so do
 `make sim-late-sync` and the sign-off tool's design, bench, coverage and
-mutant checks (`make ci` passed with an empty `HOME` at commit 4ad141a, in
-16 min 34 s at `nice` 19 beside a layout run). The eleventh full pass
-(`runs/eleventh_pass.rst`) builds A0 of it by `make -j3 signoff release`
-from a clean clone. It reached its post-route repair, whose own timing
-ended at setup +0.48 ps and hold +8.01 ps before the whole route after it.
-That route was in its third pass, after 26,093 and 1,871 violations, when
-these lines were written. No sign-off
-run of the current RTL's layout exists yet, and B0 has not been run on it.
+mutant checks (`make ci` passed with an empty `HOME` at commit 4ad141a).
+
+The eleventh full pass (`runs/eleventh_pass.rst`), A0 of this RTL by `make
+-j3 signoff release` from a clean clone, did not reach a final database. Its
+whole route after the post-route repair stopped at one routing violation, and
+the swap session on that route read setup +3.01 ps, hold -3.82 ps and 103
+pins over the transition limit, the worst of them clock pins of the context
+store's gated trees at up to 246 ps. Its global route had already read
+-210.4 ps of setup and -101.9 ps of hold, against -64.6 ps and -7.3 ps for the
+tenth pass, which this machine repeats to the digit. The cause read on its
+checkpoints: each of the 64 resident entries of the context store has one
+clock gate for 34 flops that spread along the whole south edge of the core,
+the routed wires of those trees clock entries up to 145 ps apart at FF, and
+part of the sequencer sits in the channels between the neighbour-row banks.
+Cloning the clock gates by location, now on at 80 um (`flow/cts.tcl`),
+took the global route's last estimate on the same placement to -158.3 ps of
+setup, -12.7 ps of hold and 414 pins over the transition limit (631 before),
+still far from the tenth pass's; no pass has been routed with it. No sign-off run
+of the current RTL's layout exists, and B0 has not been run on it.
 
 The figures under "Targets" and "Whole sign-off runs" belong to the layout of
 the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
@@ -46,8 +57,10 @@ design of the same size, not the current one.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: the eleventh pass's whole route, swap
-  session and fill, then `make signoff-a0`, B0 on its final database with
+* **A0 and B0 of the current RTL**: a pass whose global route comes near
+  the tenth pass's, which needs a change of the placement of the context
+  store's resident models and of the sequencer, judged at global route; then
+  `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
   `make signoff-b0`, both release runs, and the tag of release 1.0.
@@ -60,7 +73,9 @@ Still open:
 * The take-back path of the context store adds a select from
   `u_ctx.read_quad` into the model summary beside the bank read. It was the
   worst setup path of the eleventh pass's functional repair (-65.1 ps before
-  it, +0.48 ps after).
+  it, +0.48 ps after); on its global route the worst ran from `se_room`
+  through the sequencer's context index into the read ports
+  (`u_ctx.model_q[29]`, -157.3 ps on a second route of its checkpoint).
 
 Earlier passes and trials are recorded in `runs/` (`runs/runs.rst` lists
 them). The post-route repair with the whole route after it is described in
@@ -287,10 +302,10 @@ files are read where they lie.
 | `make ci` | the test command: model self-test, the sign-off tool's lock, design, bench, coverage and mutant checks, the flow through global placement with its reports, `signoff run --early` on the placed database, and the floorplan check with its failing input, side by side wherever their inputs allow (global placement without its timing-driven mode, in `build/ci`; 7 min 30 s and 11 min 40 s in two local runs at `nice` 19 on a busy machine, `runs/ci_time.rst`; 178 s for `.ci/run` with an empty `HOME` on the ninth pass's faster machine, at commit b6b9c2a) |
 | `make signoff` | both revisions (with `-j2`, A0's own checks and sign-off run beside the B0 change): `signoff-a0`, and the B0 change on A0's final database (`make b0`), B0's own checks on its final database and netlist (`build/edec_b0/reports/own_checks.txt`) and its whole sign-off run into `build/signoff/edec_b0`; it fails at the end if any own check failed |
 | `make signoff-a0` | A0 alone: the whole flow to GDS with its timing and clock reports, the project's own checks on the final database and netlist with their failing inputs, and the whole sign-off run into `build/signoff/edec` |
-| `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `scan`, `global`, `place`, `cts`, `groute`, `route`, `repair`, `final`, `gds` | one flow stage each; a stage runs again when the content of its inputs changes, or when it was cut off or failed (it moves its stamp aside while it runs); a failed recipe leaves the routed checkpoints in place for inspection |
 | `THREADS=12`, `ROUTE_THREADS=14` | the thread count of every OpenROAD stage (8 by default) and of the two detailed routes (12 by default), each pinned so that a run repeats exactly; the passes so far ran with `THREADS=12`, the ninth and tenth with `ROUTE_THREADS=14` |
 | `ROUTE_REPAIR=0` | leaves the post-route repair (`repair`, on by default) out, so that fill starts from the detailed route |
-| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, `ROUTE_THREADS` threads; after a B0 round, up to three rounds then route the nets at its last markers again with every other wire held, `flow/eco_marker_route.tcl`), and after A0's route, and after B0's last round, a session on that route's extraction gives the drivers of pins over the transition limit, and the two slowest LVT gates of each path under 3 ps of setup slack, their threshold twins (`flow/route_swap.tcl`); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
+| `ECO_ROUTE=full` | the route after the post-route repair and after each B0 round (the default): with any cell changed but by a threshold swap, every signal net's wires are taken up, the clock nets keep theirs, and the whole detailed route runs again on the repaired placement (`flow/eco_full_route.tcl`, one session, `ROUTE_THREADS` threads; if it leaves violations, after A0's repair and after each B0 round, up to three rounds then route the nets at its last markers again with every other wire held, `flow/eco_marker_route.tcl`), and after A0's route, and after B0's last round, a session on that route's extraction gives the drivers of pins over the transition limit, and the two slowest LVT gates of each path under 3 ps of setup slack, their threshold twins (`flow/route_swap.tcl`); with nothing changed, the routed wires stand. `ECO_ROUTE=zone` runs the incremental route of `flow/eco_zone.tcl` instead, and the three rows below apply to it |
 | `ECO_ZONE_UM=0.2` | the zone of the incremental route: nets with a wire within this distance of a wire taken up or laid stay ordinary routes, in the first round and in the zone rounds after it (`flow/eco_zone.tcl`: the first round and then zone rounds, five rounds in all at most, each a session of its own, until a zone round leaves no violation; a round that stops with `DRT-1231` runs again with that pin's net laid afresh); 0 holds every other wire |
 | `ECO_HOLD=0` | routes the repair's and B0's changes in the router's own incremental mode, with no wire held; the fifth pass stopped in it with `DRT-1231` (`runs/fifth_pass.rst`) |
 | `ECO_CHECK=1` | adds to the repair's and B0's incremental route rounds of the router's checker in a new session and a route of the nets at its markers (`flow/eco_reroute.tcl`); they have not yet converged |
