@@ -182,3 +182,17 @@ the channels as well as at the tree. So the step is on at 80 um, and the next
 pass also needs a change of the placement of the context store and the
 sequencer, judged at global route. No trial was routed in detail, and none was
 judged by sign-off's checks, among them the equivalence of the cloned gates.
+
+Trial at global placement
+-------------------------
+
+One trial held the 2,176 resident flops in a region of the core's south-west
+corner, 120 x 40 um from the core's origin, west of the level store: a
+``dbRegion`` of type ``INCLUSIVE`` with a group of those flops, made in a
+copy of ``flow/global_place.tcl`` and started from this pass's ``scan.odb``
+on 7 threads. The global placer warned that the density of 0.62 was too low
+for the free area (``GPL-0302``), and the legalization after stitching failed
+on three cells outside the group (``DPL-0036``). A first try at 120 x 36 um,
+with the region's type left at its default, ended the same way. Neither
+reached the clock tree, and the change is not in the flow.
+
