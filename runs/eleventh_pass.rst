@@ -117,6 +117,11 @@ trees, ``clkbuf_split_319/A`` at 246.2 ps and
 wires the whole route keeps, and hold was -3.82 ps in the flow's own timing.
 The pass has no final database, and no sign-off run was made.
 
+``make check-hold-buffers-bad`` was run on the pass's ``routed.odb``, with
+the build folder set elsewhere. It failed on both bad inputs, as it must: at
+13.18% of the standard-cell area with every hold buffer at BUFx12f, and at
+14.71% with BUFx12f buffers named ``hold_bad_<n>``, the ECO's name form.
+
 What the layout shows
 ---------------------
 

@@ -59,7 +59,9 @@ Still open:
 
 * **A0 and B0 of the current RTL**: a pass whose global route comes near
   the tenth pass's, which needs a change of the placement of the context
-  store's resident models and of the sequencer, judged at global route; then
+  store's resident models and of the sequencer, judged at global route (a
+  trial that held the resident flops in a south-west region stopped at
+  legalization, `runs/eleventh_pass.rst`); then
   `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
