@@ -29,7 +29,8 @@ Current RTL (commit 6c43ef4 and later, whose changes since lie outside the
 flow's inputs): the bench's twelve runs pass, with the new START trials
 around each reset and the throughput run on the bubble case, and so do
 `make sim-late-sync` and the sign-off tool's design, bench, coverage and
-mutant checks (`make ci` passed with an empty `HOME` at commit 4ad141a).
+mutant checks (`.ci/run`, which runs `make ci`, passed on a clean clone with an
+empty `HOME` at commit 0116d13, in about 8 min).
 
 The eleventh full pass (`runs/eleventh_pass.rst`), A0 of this RTL by `make
 -j3 signoff release` from a clean clone, did not reach a final database. Its
