@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1",
-      "+test=wide +case=wide,narrow,edge,template",
+      "+test=wide +case=wide,narrow,edge,template,late_take_back",
       "+test=slice_ends +case=slice_ends,truncated,past_picture",
       "+test=early_end +case=early_end",
       "+test=core_reset +case=reset,reset +seed=4",
@@ -80,7 +80,7 @@
       "+test=toggle_reset,reset_timing +case=reset,reset +seed=8",
       "+test=core_reset_start +case=one_word +seed=9",
       "+test=fabric_reset_start +case=three_word +seed=10",
-      "+test=throughput +case=bubble +stall_limit=60"
+      "+test=throughput +case=bubble,write_back +stall_limit=60"
     ]
   },
   "spec": "doc/specification.rst",

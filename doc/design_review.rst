@@ -123,8 +123,10 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
      - ``+test=stalls +case=dense,skip_chroma,levels,take_back +seed=1``, whose skipped CUs and
        one-coefficient chroma units show a stale model as a mismatch against
        the reference model. Its take_back case has 4x4, 4x8 and 8x8 CUs in
-       turn, so the 4x4 set is taken back from the buffer 42 times with its gt1
-       quad written, then evicted and loaded from the banks again
+       turn, so the 4x4 set is written, cleaned, evicted and loaded from the
+       banks again. ``+test=wide +case=wide,narrow,edge,template,late_take_back``,
+       whose late_take_back case evicts the 8x8 set with written quads eight
+       times and takes it back from the buffer before the buffer drains
    * - R8
      - ``bs_last`` had no place in the FIFO. A slice whose
        ``end_of_slice_flag`` lay near the end of its last word stalled waiting
@@ -222,8 +224,8 @@ Bench runs are named by their plusargs. Flow runs are named by their stage.
        ``run_done`` to the candidate registers was added to the timing budget
        and measured in the trial synthesis at +186 ps. Two assertions in the
        RTL check the order.
-     - ``+test=wide +case=wide,narrow,edge,template``, whose template case
-       has 30 regions of 4 to 64 groups whose edge classes change 155
+     - ``+test=wide +case=wide,narrow,edge,template,late_take_back``, whose
+       template case has 30 regions of 4 to 64 groups whose edge classes change 155
        contexts against a stale window, with
        one-operation bypass runs, and the assertions ``entry_sums_final`` and
        ``window_read_after_write`` in every run. A window without the copy,

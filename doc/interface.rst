@@ -275,9 +275,10 @@ Where requests meet
    * - slice end and a read of STATUS or a counter in one cycle
      - The read returns the values after the slice end.
    * - set load and write-back on one context bank
-     - The load's four reads go first, and the write-back takes the cycles
-       after them. A set whose write-back is still pending loads from its
-       write-back buffer, so no read returns a stale model.
+     - The load's four reads go first. The write-back buffer and then the
+       cleaning of the slot named least recently take the free cycles after
+       them. A set whose write-back is still pending loads from the buffer,
+       so no read returns a stale model.
    * - level-store window read and group write of one word
      - They are never in the same cycle. Window reads start after the writes
        of the group before have landed, and the classes of the group just

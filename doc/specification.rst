@@ -498,26 +498,39 @@ set of a 32x32 transform unit in an intra slice is set 5, models 144 to 159, at
 addresses 36 to 39 of each bank, and its first quad is models 148 to 151 at
 address 37.
 
-A slot keeps a flag for each quad that has been written since its load. When
-a load evicts a set, each quad of the slot is copied into the write-back
-buffer at the edge at which the same quad of the new set arrives, after the
-last update of the old set has landed. The buffer writes the flagged quads to
-the banks, one a cycle, in cycles in which no initialisation or load uses them
-and once the last quad has been copied. It drains in 0 to 4 cycles, and a set
-that was only read is dropped without a bank write.
+A slot keeps a flag for each quad that has been written since it was loaded
+or last cleaned. Whenever the banks are free, they take the flagged quads of
+the slot named least recently, one quad a cycle, and clear their flags. No bin
+of the current coding unit updates that slot, so its quads stay clean once
+written. An update that lands in the cycle of the write flags its quad again.
+
+When a load evicts a set that still has flagged quads, each quad of the slot
+is copied into the write-back buffer at the edge at which the same quad of the
+new set arrives, after the last update of the old set has landed. The buffer
+writes the flagged quads to the banks, one a cycle, in cycles in which no
+initialisation or load uses them and once the last quad has been copied, ahead
+of any cleaning. It drains in 0 to 4 cycles. A clean set is dropped without a
+bank write and leaves the buffer as it is.
 
 A set that is requested while the buffer still holds flagged quads of it loads
 from the buffer instead of from the banks. Each quad is read from the buffer
 in the cycle in which it reaches the slot, as the evicted set's quad takes its
 place there, so the two sets trade places. The buffer's flagged quads become
 the slot's written quads, so no bank read returns a stale model and each set
-has one copy to write back. A load that evicts a set waits while the buffer
-holds flagged quads of another set, or while ctx(S) lies in the set that it
-would evict. This wait is rare, because the set changes at most once for each
-coding unit, and a set that comes back soon after its eviction does not wait.
-A model of the evicted set that is
-read in the cycle of the eviction is marked invalid, so M never holds a model
-that the cache no longer updates.
+has one copy to write back. A model of the evicted set that is read in the
+cycle of the eviction is marked invalid, so M never holds a model that the
+cache no longer updates.
+
+A load waits while ctx(S) lies in the set that it would evict, and a load
+whose victim has flagged quads waits while the buffer holds flagged quads of
+another set. The second wait cannot happen in a slice. A set gains flags only
+from the bins of a coding unit with a luma residual, and such a unit decodes
+at least 16 significance bins after its load starts. Before it, at most one
+other set has flags, at most four quads, in the buffer or in the other slot.
+In those 16 cycles the banks finish the unit's load (4 cycles), the cycle of
+the last copy, and the drain or cleaning of those four quads. So when the unit
+ends, only its own set has flags, and until the next such unit no victim can
+find the buffer holding another set.
 
 At ``engine_start`` the resident models take their initial values in the cache,
 both slots and the write-back buffer are emptied, and the banks are written

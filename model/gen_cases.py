@@ -334,14 +334,14 @@ class TemplatePolicy(RandomPolicy):
 
 
 class TakeBackPolicy(RandomPolicy):
-    """Short CUs in 8x8 blocks whose luma sets take turns, so that a set evicted with written quads is
-    requested again before its write-back drains, and is later evicted and loaded from the banks again.
+    """Short CUs in 8x8 blocks whose luma sets take turns, so that a set with written quads is evicted soon
+    after its last update, requested again, and later evicted and loaded from the banks again.
 
     The blocks come in a round of six: a 4x8 CU and two 4x4 CUs with luma residuals, an 8x8 CU, the same
-    CUs without residuals, an 8x8 CU, two 4x8 CUs and an 8x8 CU. The 4x4 CUs of the third block take their
-    set back from the buffer with its gt1 quad still to be written, and write nothing to it, so the set
-    keeps only the buffer's flags. The two 4x8 CUs evict it for good, and the next round loads it from the
-    banks. A 4x8 CU can also be 8x4.
+    CUs without residuals, an 8x8 CU, two 4x8 CUs and an 8x8 CU. The 8x8 CU after the residuals leaves the
+    banks time to clean the 4x4 set, so it is evicted clean and the 4x4 CUs of the third block load it from
+    the banks, which must hold every quad that was written. The two 4x8 CUs evict it again, and the next
+    round loads it from the banks. A 4x8 CU can also be 8x4.
     """
 
     KINDS = ("residual", "single", "take_back", "single", "halves", "single")
@@ -390,6 +390,69 @@ class TakeBackPolicy(RandomPolicy):
         values = empty_block(tw, th)
         for _ in range(self.rng.randint(1, 3)):
             values[self.rng.randrange(th)][self.rng.randrange(tw)] = self.rng.choice((1, 2, 3, -1, -2, -3))
+        return region_of(values, tw, th) + (values,)
+
+
+class LateTakeBackPolicy(RandomPolicy):
+    """One 64x64 CTU of a 64x40 inter picture, laid out so that the 8x8 set is evicted with written quads that
+    the banks have had no time to clean, and is named again before the buffer drains.
+
+    The top-left 32x32 quadrant holds 8x8 CUs with residuals, which write all four quads of set 8. The top-right
+    quadrant is split into 32x8 and 32x4 parts, all skipped but the last 32x4 CU (set 9) and the 32x16 CU below
+    it (set 11). Each of these is followed by a node with one split flag only, so set 9's load leaves two cycles
+    to clean set 8, set 11's load evicts it with two written quads, and the first 8x8 CU of the bottom edge, six
+    cycles later, takes it back from the buffer. With read_back, that CU has a residual and reads the models
+    taken back. Without it, the 4x4 and 4x8 CUs after it evict set 8 again before any bin updates it, and a later
+    8x8 CU loads it from the banks, which must have the written quads that came back with it.
+    """
+
+    def __init__(self, rng, read_back):
+        super().__init__(rng, slice_ctus=1, skip_probability=0.0, intra_probability=0.0)
+        self.read_back = read_back
+
+    def split(self, node, qt_allowed, options):
+        x, y, w, h = node["x"], node["y"], node["w"], node["h"]
+        if x < 32 and y < 32:
+            return "quad" if w > 8 else None
+        if y < 32:
+            # top-right quadrant: 32x16 over 32x16, the upper half as 32x8, 32x4 and 32x4
+            if (w, h) == (32, 32) or (w, h) == (32, 16) and y == 0 or (w, h) == (32, 8) and y == 8:
+                return (0, 0)
+            return None
+        # bottom edge: 8x8 nodes, every other one split into 4x8 or 4x4 CUs
+        if (w, h) == (8, 8) and x % 16 == 8:
+            return (0, 1)
+        if (w, h) == (4, 8) and x % 32 == 12:
+            return (0, 0)
+        return None
+
+    def skip(self, cu):
+        return cu["y"] < 16 and cu["x"] >= 32 and not (cu["y"] == 12 and cu["h"] == 4)
+
+    def mvd(self, cu):
+        return 0, 0
+
+    def _residual_cu(self, cu):
+        return cu["x"] < 32 and cu["y"] < 32 or cu["y"] == 32 and (cu["x"] >= 8 or self.read_back)
+
+    def inter_cbf(self, cu, chroma):
+        return int(self._residual_cu(cu)), 0, 0
+
+    def cbf_y(self, cu, x, y, tw, th):
+        return self._residual_cu(cu)
+
+    def residual(self, component, cu, x, y, tw, th):
+        # A level of 3 in the first group writes the gt2 quad, and one coefficient in another group the
+        # significance quad of the other groups. Along the bottom edge the first group is full of large levels,
+        # so that its many gt2 bins read the quad that was taken back.
+        values = empty_block(tw, th)
+        values[self.rng.randrange(4)][self.rng.randrange(4)] = self.rng.choice((3, -3, 4, -5))
+        if y >= 32:
+            for row in range(4):
+                for column in range(4):
+                    values[row][column] = self.rng.choice((3, -3, 4, 5, -6, 7))
+        if tw > 4 or th > 4:
+            values[th - 1 - self.rng.randrange(2)][tw - 1 - self.rng.randrange(2)] = self.rng.choice((1, -1, 2))
         return region_of(values, tw, th) + (values,)
 
 
@@ -700,6 +763,30 @@ def build_bubble(lanes, rng):
     return case
 
 
+# A slice whose load of luma set 0 waited for the write-back of set 2, typed in as found
+WRITE_BACK_WORDS = (
+    0x8ef9d06d52f4a0e23846436b635d441c,
+    0xe6971d448f9b3fda556c4be1992510a9,
+    0x6170fa8258d1f116723c0ecc843fabc4,
+    0x3835f475a209a36cd3ef731647d6a3a8,
+    0x33531410a42421fdc0b76ecfdcf560af,
+    0x32789c16580000000000000000000000,
+)
+
+
+def build_late_take_back(lanes, rng):
+    case = Case("late_take_back", Picture(64, 40), lanes)
+    for index in range(8):
+        case.add(SliceParameters(0, 0, True), LateTakeBackPolicy(rng, index % 2 == 1))
+    return case
+
+
+def build_write_back(lanes, rng):
+    case = Case("write_back", Picture(504, 240), lanes)
+    case.add_words(SliceParameters(6, 0, False), list(WRITE_BACK_WORDS))
+    return case
+
+
 def build_take_back(lanes, rng):
     case = Case("take_back", Picture(128, 64), lanes)
     case.add(SliceParameters(0, 0, False), TakeBackPolicy(rng, 2))
@@ -725,6 +812,8 @@ BUILDERS = [
     ("three_word", build_three_word),
     ("bubble", build_bubble),
     ("take_back", build_take_back),
+    ("write_back", build_write_back),
+    ("late_take_back", build_late_take_back),
 ]
 
 

@@ -10,7 +10,9 @@
 // is first requested, and each quad can be read as soon as it arrives. A set
 // that is requested again while its write-back is still pending loads from
 // the write-back buffer, and the evicted set takes its place there quad by
-// quad.
+// quad. The banks take the flagged quads of the slot named least recently
+// whenever they are free, so the set that the next load evicts is usually
+// clean and its load does not wait for the buffer.
 module ctx_store
   import edec_pkg::*;
 (
@@ -234,8 +236,10 @@ module ctx_store
   logic [LUMA_SLOTS-1:0] request_hit;
   logic                  recent;
   logic                  victim;
+  logic                  victim_dirty;
   logic                  start_load;
   logic                  evict;
+  logic                  spill;
   logic [3:0]            evict_tag;
 
   logic                  load_active;
@@ -267,15 +271,20 @@ module ctx_store
   // Prefer an empty slot, else the one requested least recently.
   assign victim = !slot_tagged[0] ? 1'b0 : !slot_tagged[1] ? 1'b1 : !recent;
 
-  // An eviction waits for an empty write-back buffer, unless the set it
-  // loads is the one waiting there, so a set never comes back from the banks
-  // while its own write-back is pending. It also waits while the current bin
-  // may update the victim, so that no write to the slot is still pending when
-  // the slot is copied.
+  // A victim with flagged quads goes to the write-back buffer, so its
+  // eviction waits while the buffer holds flagged quads of another set. A
+  // set waiting there is taken back instead of read from the banks. The
+  // eviction also waits while the current bin may update the victim, so that
+  // no write to the slot is still pending when the slot is copied. An update
+  // landing in this cycle counts as a flagged quad.
   assign forward = wb_pending != '0 && wb_tag == request_tag;
+  assign victim_dirty = quad_dirty[victim] != '0
+                        || pending && pending_index[7:6] != 2'd0 && pending_slot == victim;
   assign start_load = luma_set_valid && !(|request_hit) && !load_active && ctx_ready
-                      && (!slot_tagged[victim] || (wb_pending == '0 || forward) && !update_slot[victim]);
+                      && (!slot_tagged[victim]
+                          || (!victim_dirty || wb_pending == '0 || forward) && !update_slot[victim]);
   assign evict = start_load && slot_tagged[victim];
+  assign spill = evict && (wb_pending == '0 || forward);
   assign evict_tag = slot_tag[victim];
 
   // Candidates for M
@@ -430,6 +439,9 @@ module ctx_store
   // Bank access by priority
   logic       drain;
   logic [1:0] drain_quad;
+  logic       clean;
+  logic       clean_slot;
+  logic [1:0] clean_quad;
 
   // The first quad is read in the cycle of the request, ahead of any drain.
   // Quads go in the order 1, 0, 2, 3, because quad 1 holds the significance
@@ -450,27 +462,53 @@ module ctx_store
     end
   end
 
+  // Cleaning of the slot named least recently, which the next eviction
+  // takes. No bin of the current coding unit updates it, so its quads stay
+  // clean once written. An update landing in the cycle of the write flags the
+  // quad again. A slot whose load is still arriving is left alone.
+  assign clean_slot = !recent;
+  assign clean = !init_active && !issue && !drain && slot_tagged[clean_slot] && quad_dirty[clean_slot] != '0
+                 && !(read_pending && read_slot == clean_slot);
+
+  always_comb begin
+    clean_quad = 2'd0;
+    for (int q = QUADS - 1; q >= 0; q--) begin
+      if (quad_dirty[clean_slot][q]) begin
+        clean_quad = 2'(q);
+      end
+    end
+  end
+
   for (genvar b = 0; b < CTX_BANKS; b++) begin : bank
     logic                  enable;
     logic                  write;
     logic [5:0]            address;
     logic [MODEL_BITS-1:0] write_data;
 
-    assign enable = init_active || issue || drain;
-    assign write = init_active || drain;
+    assign enable = init_active || issue || drain || clean;
+    assign write = init_active || drain || clean;
 
     always_comb begin
       if (init_active) begin
         address = init_count;
       end else if (issue) begin
         address = {issue_tag, issue_quad};
-      end else begin
+      end else if (drain) begin
         address = {wb_tag, drain_quad};
+      end else begin
+        address = {slot_tag[clean_slot], clean_quad};
       end
     end
 
-    assign write_data = init_active ? initial_model[initial_class({init_count, 2'(b)})]
-                                    : wb_model[4 * drain_quad + b];
+    always_comb begin
+      if (init_active) begin
+        write_data = initial_model[initial_class({init_count, 2'(b)})];
+      end else if (drain) begin
+        write_data = wb_model[4 * drain_quad + b];
+      end else begin
+        write_data = slot_entry[clean_slot][4 * clean_quad + b][ENTRY_BITS-1:6];
+      end
+    end
 
     ctx_ram ram (
       .clk        (clk),
@@ -558,22 +596,28 @@ module ctx_store
         quad_ready[victim] <= '0;
         load_active <= 1'b1;
         load_slot <= victim;
-        load_evict <= evict;
+        load_evict <= spill;
         load_forward <= forward;
         issue_count <= 2'd1;
         capture_dirty <= forward ? wb_pending : '0;
       end
-      if (evict) begin
+      if (spill) begin
         wb_tag <= evict_tag;
       end
 
-      // Write-back of the quads written since their load. A set that was only
-      // read is dropped, so its eviction leaves the banks free.
+      // Write-back of the quads written since their load or their last
+      // cleaning. A clean set is dropped, so its eviction leaves the banks
+      // and the buffer free.
+      if (clean) begin
+        quad_dirty[clean_slot][clean_quad] <= 1'b0;
+      end
       if (pending && pending_index[7:6] != 2'd0) begin
         quad_dirty[pending_slot][pending_index[3:2]] <= 1'b1;
       end
       if (capture) begin
         quad_dirty[load_slot] <= capture_dirty;
+      end
+      if (capture && load_evict) begin
         wb_pending <= quad_dirty[load_slot];
       end else if (drain) begin
         wb_pending[drain_quad] <= 1'b0;
