@@ -525,12 +525,13 @@ A load waits while ctx(S) lies in the set that it would evict, and a load
 whose victim has flagged quads waits while the buffer holds flagged quads of
 another set. The second wait cannot happen in a slice. A set gains flags only
 from the bins of a coding unit with a luma residual, and such a unit decodes
-at least 16 significance bins after its load starts. Before it, at most one
+at least 16 significance bins after it names its set. Before it, at most one
 other set has flags, at most four quads, in the buffer or in the other slot.
-In those 16 cycles the banks finish the unit's load (4 cycles), the cycle of
-the last copy, and the drain or cleaning of those four quads. So when the unit
-ends, only its own set has flags, and until the next such unit no victim can
-find the buffer holding another set.
+In those 16 cycles the banks finish a load still issuing (at most 3 cycles),
+the unit's own load (4), the cycle of the last copy (1) and the drain or
+cleaning of those four quads (4). So when the unit ends, only its own set has
+flags, and until the next such unit no victim can find the buffer holding
+another set.
 
 At ``engine_start`` the resident models take their initial values in the cache,
 both slots and the write-back buffer are emptied, and the banks are written

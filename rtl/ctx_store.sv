@@ -284,7 +284,7 @@ module ctx_store
                       && (!slot_tagged[victim]
                           || (!victim_dirty || wb_pending == '0 || forward) && !update_slot[victim]);
   assign evict = start_load && slot_tagged[victim];
-  assign spill = evict && (wb_pending == '0 || forward);
+  assign spill = evict && (victim_dirty && wb_pending == '0 || forward);
   assign evict_tag = slot_tag[victim];
 
   // Candidates for M
@@ -439,6 +439,7 @@ module ctx_store
   // Bank access by priority
   logic       drain;
   logic [1:0] drain_quad;
+  logic       drain_data;
   logic       clean;
   logic       clean_slot;
   logic [1:0] clean_quad;
@@ -452,6 +453,10 @@ module ctx_store
   assign issue_tag = start_load ? request_tag : slot_tag[load_slot];
   assign issue_quad = start_load ? 2'd1 : issue_count[1] ? issue_count : {1'b0, !issue_count[0]};
   assign drain = !init_active && !issue && !read_pending && wb_pending != '0;
+
+  // The write data needs no load term, since a load cycle writes nothing, so
+  // it selects on flops alone.
+  assign drain_data = !init_active && !load_active && !read_pending && wb_pending != '0;
 
   always_comb begin
     drain_quad = 2'd0;
@@ -503,7 +508,7 @@ module ctx_store
     always_comb begin
       if (init_active) begin
         write_data = initial_model[initial_class({init_count, 2'(b)})];
-      end else if (drain) begin
+      end else if (drain_data) begin
         write_data = wb_model[4 * drain_quad + b];
       end else begin
         write_data = slot_entry[clean_slot][4 * clean_quad + b][ENTRY_BITS-1:6];
