@@ -158,7 +158,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.stamp
 $(BUILD)/global.odb: $(BUILD)/global.stamp
 	$(call stage_start)
 	@mkdir -p $(LOGS)
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global.log | { grep -E '^stitch:|GPL-1014|ERROR|Error' || true; }
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global.log | { grep -E '^(global_place|stitch):|GPL-1014|ERROR|Error' || true; }
 	$(call stage_end)
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
