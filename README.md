@@ -236,6 +236,10 @@ The RTL was frozen at commit 47788e6 and changed at commits 649ebb5 and
 either side could lose or let the core decode while STATUS read idle
 (`core_reset_start`, `fabric_reset_start`), and a bubble between bins when a
 luma set came back soon after its eviction (`throughput` on the bubble case).
+It changed again at commits 5f329c5 and e250b55, for a bubble left by a luma
+set's load that waited for the write-back of another set (`throughput` on
+the write_back case): the context banks now clean the slot named least
+recently whenever they are free (specification, "Model cache").
 A later RTL change needs a reason from a report, a review or a failing test. The outline follows from the cell area
 that placement starts from, with every flop counted at its scan twin's area
 (`build/edec/reports/outline.rpt` of the run above):
@@ -259,7 +263,13 @@ bench holds them only to each other and to the bin count. The check that
 `bs_ready` stays high up to the third edge after `rst_n` falls needs a FIFO
 that cannot fill, so it judges only cases shorter than the FIFO, which every
 reset case is. After the fall, `se_valid` and `cg_valid` are judged only by
-the hold rule, when a word waits for ready. The bench, coverage and mutant lines of the
+the hold rule, when a word waits for ready. A luma set is taken back from the
+context store's write-back buffer only in the late_take_back case of the wide
+run, which has no random stalls (eight times). Two terms of the context
+store's eviction logic never act in any run (counted with a bind probe in a
+local build, not committed): an update landing in the victim in the cycle of
+its eviction, and a cleaning write in the cycle in which an update lands in
+the same slot. A mutant of either would survive. The bench, coverage and mutant lines of the
 table come from `signoff run signoff/edec.toml --only bench,coverage,mutants
 -j 2` at commit 18b9ea6. The mutant draw of the RTL of commit 11b2240 catches
 29 of 30, and 18 of 20 in control, since the stalls run has the take_back case
