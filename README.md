@@ -25,30 +25,31 @@ neighbour row in blue, the context banks in red and the level store in green.
 was signed off (README, "RTL freeze"), so A0 and B0 must be laid out and
 signed off again, and release 1.0 waits for that.
 
-Current RTL (commit 6c43ef4 and later, whose changes since lie outside the
-flow's inputs): the bench's twelve runs pass, with the new START trials
-around each reset and the throughput run on the bubble case, and so do
-`make sim-late-sync` and the sign-off tool's design, bench, coverage and
-mutant checks (`.ci/run`, which runs `make ci`, passed on a clean clone with an
-empty `HOME` at commit 0116d13, in about 8 min).
+Current RTL (commit e250b55 and later, whose changes since lie outside the
+RTL): the bench's twelve runs pass, among them the throughput run on the
+bubble and write_back cases and the wide run with the late_take_back case,
+and so do the sign-off tool's design, bench, coverage and mutant checks
+(`signoff run --only lock,design,bench,coverage,mutants` on the tree of
+e250b55). `.ci/run`, which runs `make ci`, passed on a clean clone of e644d79
+with an empty `HOME`, in about 10 min.
 
-The eleventh full pass (`runs/eleventh_pass.rst`), A0 of this RTL by `make
--j3 signoff release` from a clean clone, did not reach a final database. Its
-whole route after the post-route repair stopped at one routing violation, and
-the swap session on that route read setup +3.01 ps, hold -3.82 ps and 103
-pins over the transition limit, the worst of them clock pins of the context
-store's gated trees at up to 246 ps. Its global route had already read
+The eleventh full pass (`runs/eleventh_pass.rst`), A0 of the RTL before the
+cleaning change, did not reach a final database: its global route read
 -210.4 ps of setup and -101.9 ps of hold, against -64.6 ps and -7.3 ps for the
-tenth pass, which this machine repeats to the digit. The cause read on its
-checkpoints: each of the 64 resident entries of the context store has one
-clock gate for 34 flops that spread along the whole south edge of the core,
-the routed wires of those trees clock entries up to 145 ps apart at FF, and
-part of the sequencer sits in the channels between the neighbour-row banks.
-Cloning the clock gates by location, now on at 80 um (`flow/cts.tcl`),
-took the global route's last estimate on the same placement to -158.3 ps of
-setup, -12.7 ps of hold and 414 pins over the transition limit (631 before),
-still far from the tenth pass's; no pass has been routed with it. No sign-off run
-of the current RTL's layout exists, and B0 has not been run on it.
+tenth pass, because each of the 64 resident entries of the context store
+spread its 34 flops and its gated clock along the whole south edge of the
+core. Global placement now holds the resident models, their clock gates and
+the read ports' trees in a region between the context banks and the level
+store (`flow/global_place.tcl`), and the clock tree clones each clock gate by
+location at 80 um (`flow/cts.tcl`).
+
+The twelfth full pass (`runs/twelfth_pass.rst`), A0 of the current RTL and
+flow at commit e644d79, reached global route with setup -117.6 ps, hold
+-10.8 ps and 191 pins over the transition limit on the last estimate, no
+overflow. That is far better than the eleventh pass and still short of the
+tenth. Its detailed route was running when this README was written, so it
+has no routed, final or signed-off database yet, and B0 has not been run on
+it.
 
 The figures under "Targets" and "Whole sign-off runs" belong to the layout of
 the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
@@ -58,11 +59,10 @@ design of the same size, not the current one.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: a pass whose global route comes near
-  the tenth pass's, which needs a change of the placement of the context
-  store's resident models and of the sequencer, judged at global route (a
-  trial that held the resident flops in a south-west region stopped at
-  legalization, `runs/eleventh_pass.rst`); then
+* **A0 and B0 of the current RTL**: the twelfth pass's route and repair, or
+  a pass whose global route comes nearer the tenth pass's, for which the
+  sequencer's placement is the next change (its worst paths run to the
+  sequencer in the north-east of the core and back); then
   `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
@@ -76,9 +76,7 @@ Still open:
 * The take-back path of the context store adds a select from
   `u_ctx.read_quad` into the model summary beside the bank read. It was the
   worst setup path of the eleventh pass's functional repair (-65.1 ps before
-  it, +0.48 ps after); on its global route the worst ran from `se_room`
-  through the sequencer's context index into the read ports
-  (`u_ctx.model_q[29]`, -157.3 ps on a second route of its checkpoint).
+  it, +0.48 ps after).
 
 Earlier passes and trials are recorded in `runs/` (`runs/runs.rst` lists
 them). The post-route repair with the whole route after it is described in
@@ -104,8 +102,8 @@ block is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-These figures belong to the layout of the RTL before its change at commits
-649ebb5 and 6c43ef4 (Status), with the bench of that time. A0 figures are from whole sign-off run 5 (the tenth pass, commit 1194184,
+These figures belong to the layout of the RTL before its changes at commits
+649ebb5, 6c43ef4, 5f329c5 and e250b55 (Status), with the bench of that time. A0 figures are from whole sign-off run 5 (the tenth pass, commit 1194184,
 `runs/tenth_pass.rst`) and the project's own checks in the same `make
 signoff`. B0 figures are from whole sign-off run 6 and B0's own checks, on
 the B0 change of the tenth pass's final database (commits cde17b2 to 0235752,
