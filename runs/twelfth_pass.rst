@@ -102,4 +102,39 @@ between a cloned gate and an entry's own gate.
 The detailed route was let start at this estimate, which is not near met,
 because no better placement was at hand and the threads were otherwise idle.
 The eleventh pass's repair had taken a worse global route to +3.01 ps of
-setup. A trial that also places the sequencer went on beside it.
+setup.
+
+Trials beside the detailed route
+--------------------------------
+
+On the pass's global route the worst setup paths run from the arithmetic
+decoder (``u_bin.bypass_outcome[32]``, a ``MAJx2`` at (61, 71)) 95 um east to
+the sequencer's select logic at (156, 80), and back west to the neighbour
+arrays at x 72 to 130 um along the north edge. The failing endpoints are
+mostly ``above``, ``left``, ``u_nbr.above_row``, ``u_seq.next0`` and
+``u_nbr.writeback``. A second global route of the pass's checkpoint in a
+session of its own read -66.4 ps, -5.4 ps and 163 pins, not -117.6 ps, so the
+route's estimate differs between sessions, and these paths were read for
+where they run, not for their figures. Two trials started from the pass's
+``scan.odb`` and ran the stages by hand to global route on 3 and 4 threads,
+each with a second guide region made like the resident one:
+
+=============================================  =========  ========  =====  ==========
+trial                                          setup ps   hold ps   pins   first
+                                                                           route's
+                                                                           repair
+=============================================  =========  ========  =====  ==========
+the pass (resident region only)                -117.59    -10.80    191    -54.67
+neighbour arrays (2,940 cells) in a square on  -179.50    -32.88    630    -33.19
+the north edge east of the last bank
+``above``, ``left`` and the entry gates        -121.75    -13.19    237    +2.62
+(1,636 cells) there, and the arithmetic
+decoder (1,307 cells) above the resident
+models
+=============================================  =========  ========  =====  ==========
+
+Moving the row and write-back arrays away from the eight banks that they
+serve doubled the slew violations. The second trial was better at every stage
+up to the repair on the first route, which met setup, but the route after the
+repair fell back to about the pass's figures. Its last route was not studied,
+and neither trial is in the flow.
