@@ -87,6 +87,8 @@ region-3    pass-11 scan db, resident region  groute     -93.7     --           
 pass-12     commit e644d79                    placement  +0.7      --           --        --        --      57,279
 pass-12     same                              tree       -37.4     --           -100.3    --        --      --
 pass-12     same                              groute     -117.6    --           -10.8     0         --      --
+pass-12     same                              droute     --        --           --        --        0       --
+pass-12     same                              repair     +0.2      --           +7.5      --        --      --
 nbr-1       pass-12 scan db, neighbour region groute     -179.5    --           -32.9     0         --      --
 nbr-2       pass-12 scan db, two more regions groute     -121.8    --           -13.2     0         --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========

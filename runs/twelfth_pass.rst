@@ -89,6 +89,13 @@ clock tree             102 clock gates cloned into 154 copies; after repair
 global route           repair on the first estimate to setup -54.67 ps; last
                        estimate setup -117.59 ps, hold -10.80 ps, 191 pins over
                        the transition limit; no overflow
+detailed route         19,882, 2,310, 1,666, 31, 2, 2, then 0 violations,
+                       129.2 min on 12 threads beside the trials below
+shift-mode repair      hold at FF -5.55 ps before repair, met after; +14.19 ps
+                       at TT (the eleventh pass: -85.17 ps at FF)
+functional repair      setup -32.81 ps to +0.20 ps, hold +7.54 to +8.04 ps;
+                       295 slew violations found; 515 cells added, resized
+                       or moved, 1,107 nets changed
 =====================  ==========================================================
 
 Against the eleventh pass (-210.43 ps, -101.90 ps, 631 pins) the global route
@@ -138,3 +145,8 @@ serve doubled the slew violations. The second trial was better at every stage
 up to the repair on the first route, which met setup, but the route after the
 repair fell back to about the pass's figures. Its last route was not studied,
 and neither trial is in the flow.
+
+The whole route after the repair (``flow/eco_full_route.tcl``) started at
+the end of the functional repair and was running when this record was
+written, so the pass has no repaired or final database yet, and no sign-off
+run.

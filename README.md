@@ -30,8 +30,8 @@ RTL): the bench's twelve runs pass, among them the throughput run on the
 bubble and write_back cases and the wide run with the late_take_back case,
 and so do the sign-off tool's design, bench, coverage and mutant checks
 (`signoff run --only lock,design,bench,coverage,mutants` on the tree of
-e250b55). `.ci/run`, which runs `make ci`, passed on a clean clone of e644d79
-with an empty `HOME`, in about 10 min.
+e250b55). `.ci/run`, which runs `make ci`, passed on clean clones of e644d79
+and 3cb98d0 with an empty `HOME`, in about 10 to 12 min.
 
 The eleventh full pass (`runs/eleventh_pass.rst`), A0 of the RTL before the
 cleaning change, did not reach a final database: its global route read
@@ -47,9 +47,12 @@ The twelfth full pass (`runs/twelfth_pass.rst`), A0 of the current RTL and
 flow at commit e644d79, reached global route with setup -117.6 ps, hold
 -10.8 ps and 191 pins over the transition limit on the last estimate, no
 overflow. That is far better than the eleventh pass and still short of the
-tenth. Its detailed route was running when this README was written, so it
-has no routed, final or signed-off database yet, and B0 has not been run on
-it.
+tenth. Its detailed route ended with no violation, and the post-route repair
+took setup from -32.8 ps to +0.2 ps with hold at +8.0 ps in `func` and the
+shift mode's hold met at FF (-5.6 ps before). The whole route after the
+repair was running when this README was written (commit 3cb98d0 and the
+README after it), so the pass has no final or signed-off database yet, and
+B0 has not been run on it.
 
 The figures under "Targets" and "Whole sign-off runs" belong to the layout of
 the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
@@ -59,10 +62,11 @@ design of the same size, not the current one.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: the twelfth pass's route and repair, or
-  a pass whose global route comes nearer the tenth pass's, for which the
-  sequencer's placement is the next change (its worst paths run to the
-  sequencer in the north-east of the core and back); then
+* **A0 and B0 of the current RTL**: the twelfth pass's whole route after
+  the repair, its swap session and final stages, or, if it does not close,
+  a pass whose global route comes nearer the tenth pass's (its worst paths
+  run from the arithmetic decoder to the sequencer in the north-east of the
+  core and back to the neighbour arrays); then
   `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
