@@ -38,7 +38,11 @@ b0_figures "round $round, before repair"
 # Threshold swaps first, which move nothing and need no route; buffers are never removed, since a removed cell
 # counts as moved
 eco_swap_transition b0_round$round
+# The test enables are freed for the transition repair, as in placement and A0's post-route repair: held at 0 by
+# the constraints, their nets have no transition in the repair's timing, while sign-off times every pin's
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $b0_slew_margin_pct
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $repair_passes -skip_buffer_removal
 eco_swap_hold $b0_hold_margin_ps b0_round$round func
 eco_repair_hold $b0_hold_margin_ps b0_round$round
