@@ -18,69 +18,6 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 repair_settings
 
-# Clock leaf nets over the clock-pin slew limit on the routed extraction
-# Clock nets keep their wires through the whole route after this repair. On the twelfth pass, sign-off read
-# 64.3 ps at TT (limit 60) at u_nbr.above_row[95]/CLK, whose leaf net carried 18.0 fF against 3 to 6 fF on its
-# sibling leaves of the same gate, and 40.0 ps at the next clock pin; a faster or larger driver took it only to 61.5 ps,
-# since the wire sets it (runs/twelfth_pass.rst). Clock slew at TT reads about 7% under SS there, so each
-# leaf net below a clock gate whose slowest load reads over route_clock_slew_ps at SS is split in two along the
-# longer side of its loads' spread, each half on a buffer of the driver's size at its centroid, driven by the
-# driver, as flow/clock_slew.tcl does before the route. Its wires and the new nets' are laid again by the whole route.
-set route_clock_slew_ps 56
-source flow/clock_slew.tcl
-proc route_clock_split {target_ps} {
-  set block [ord::get_db_block]
-  set split 0
-  set over {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set worst [clock_slew_worst $net]
-    if {$worst > $target_ps} { lappend over [list $net $worst] }
-  }
-  foreach item $over {
-    lassign $item net worst
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    set loads [clock_slew_loads $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2 \
-        || ![clock_slew_gated $net]} {
-      puts [format "route_repair: clock net %s left at %.1f ps at SS, not a split leaf below a gate" [$net getName] $worst]
-      continue
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set names {}
-    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-      set level [odb::dbInst_create $block [$driver getMaster] clkbuf_route_slew_$split]
-      set level_net [odb::dbNet_create $block clknet_route_slew_$split]
-      $level_net setSigType CLOCK
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $level_net
-      }
-      [$level findITerm A] connect $net
-      [$level getFirstOutput] connect $level_net
-      lassign [clock_slew_centroid $group] gx gy
-      $level setLocation [expr {round($gx)}] [expr {round($gy)}]
-      $level setPlacementStatus PLACED
-      lappend names [$level getName]
-      incr split
-    }
-    puts [format "route_repair: clock net %s at %.1f ps at SS split onto %s" [$net getName] $worst [join $names " and "]]
-  }
-  return [llength $over]
-}
-if {[route_clock_split $route_clock_slew_ps]} {
-  # The timing graph is built again for the new buffers, and the constraints are read again for the clocks
-  sta::network_changed
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-}
 puts "route_repair: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -103,6 +40,81 @@ repair_timing -hold -hold_margin $route_hold_margin_ps -max_buffer_percent 5
 puts "route_repair: after repair"
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock leaf nets over the clock-pin slew limit on the routed extraction
+# Clock nets keep their wires through the whole route after this repair. On the twelfth pass, sign-off read
+# 64.3 ps at TT (limit 60) at u_nbr.above_row[95]/CLK, whose leaf net carried 18.0 fF against 3 to 6 fF on its
+# sibling leaves, and 40.0 ps at the next register's clock pin; a faster or larger driver took it only to 61.5 ps,
+# since the wire sets it (runs/twelfth_pass.rst). So each leaf net whose slowest register clock pin reads over
+# route_clock_slew_ps at SS on the routed extraction is split in two along the longer side of its loads' spread:
+# the half further from the driver goes to a copy of the driver at that half's centroid, driven from the same net
+# as the driver, so that no register gains a level. This runs after the timing repair, since the constraints,
+# which count port budgets from the propagated clocks, cannot be read twice in one session. The nets' wires are
+# laid again by the whole route, and the swap session after it times the result on that route's extraction.
+set route_clock_slew_ps 56
+source flow/clock_slew.tcl
+proc route_clock_split {target_ps} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+      }
+    }
+    if {$worst > $target_ps} { lappend over [list $net $worst] }
+  }
+  set split 0
+  foreach item $over {
+    lassign $item net worst
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    set loads [clock_slew_loads $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $loads] < 2} {
+      puts [format "route_repair: clock net %s left at %.1f ps at SS, no buffer to copy" [$net getName] $worst]
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    lassign [$driver getLocation] dx dy
+    set far {}
+    set far_distance -1
+    foreach group $groups {
+      lassign [clock_slew_centroid $group] gx gy
+      set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
+      if {$distance > $far_distance} { set far $group; set far_distance $distance; set at [list $gx $gy] }
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_route_slew_$split]
+    set copy_net [odb::dbNet_create $block clknet_route_slew_$split]
+    $copy_net setSigType CLOCK
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    [$copy findITerm A] connect $source
+    [$copy getFirstOutput] connect $copy_net
+    $copy setLocation [expr {round([lindex $at 0])}] [expr {round([lindex $at 1])}]
+    $copy setPlacementStatus PLACED
+    puts [format "route_repair: clock net %s at %.1f ps at SS, %d of its %d loads onto %s" [$net getName] $worst \
+      [llength $far] [llength $loads] [$copy getName]]
+    incr split
+  }
+  return $split
+}
+puts "route_repair: [route_clock_split $route_clock_slew_ps] clock leaf nets split"
 
 eco_place $build_dir/repair_snapshot.txt
 # The nets left without wires are routed by eco_zone.tcl, each round in a session of its own
