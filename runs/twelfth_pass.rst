@@ -146,7 +146,102 @@ up to the repair on the first route, which met setup, but the route after the
 repair fell back to about the pass's figures. Its last route was not studied,
 and neither trial is in the flow.
 
-The whole route after the repair (``flow/eco_full_route.tcl``) started at
-the end of the functional repair and was running when this record was
-written, so the pass has no repaired or final database yet, and no sign-off
-run.
+The whole route after the repair (``flow/eco_full_route.tcl``) was cut off
+once with its build machine's session; ``make -j3 signoff release`` of commit
+7ffb51b (whose changes since e644d79 lie outside the flow) then ran the
+repair stage again from the routed database, with the same figures, and the
+whole route ended with no violation after 130 min.
+
+Sign-off of the final database
+------------------------------
+
+``make signoff`` ran A0's own checks and ``signoff run signoff/edec.toml
+--record`` on the final database (63,603 standard cells by sign-off's count,
+utilization 59.9%). The verdict was ``SIGNOFF FAIL edec: 26 passed; failed:
+clocks, electrical``. Every other check passed, faults 6 of 6 among them:
+
+==========================  ==========================================================
+item                        figure
+==========================  ==========================================================
+setup, ``func``             +3.5 ps at SS
+hold, ``func``              +1.9 ps at FF, +11.7 ps at TT, +25.4 ps at SS
+hold, ``scan_shift``        +2.8 ps at FF
+skew at port registers      49.8 ps at SS, 36.6 ps at TT, 29.2 ps at FF
+                            (``u_fifo.input_data[83]`` early; sign-off's bar 58.8 ps)
+clocks, clock-pin slew      fail: 64.3 ps at TT at ``u_nbr.above_row[95]/CLK``
+                            (limit 60), 1 of 8,135 pins; the next pin reads 40.0 ps
+electrical, transition      fail: 54 pins at SS, 52 at TT, 72 at FF over 150 ps, all
+                            clock gates' ``SE`` pins, worst 204.7 ps at FF
+power                       95.0 mW at TT
+static IR drop              1.31% on VDD
+==========================  ==========================================================
+
+Of the own checks, ``check-hold-buffers-bad`` failed: its bad input, every
+hold buffer swapped to BUFx12f, took only 8.82% of the area on this layout
+(3,111 hold buffers, 2.62%), so the check passed it. The bad input now swaps
+them to BUFx24 and adds unconnected buffers named as hold buffers until they
+take 15% of the cell area; on this final database the check then reads 24.6%
+and fails, as it must.
+
+Causes, read on the final database:
+
+* The ``SE`` pins are the clock gates' test enables. The net of
+  ``u_ctx.slot[1].entry[8].gate.u_icg/SE`` has 60 pins over 54 x 51 um,
+  driven by a placement repair buffer (BUFx16f). The gate copies of
+  ``flow/cts.tcl`` joined their originals' test-enable nets after placement's
+  transition repair, and every later repair holds ``scan_en`` and
+  ``test_mode`` at 0 by case analysis, under which their nets have no
+  transition to repair; sign-off times every pin.
+* The clock leaf ``clknet_3_5__leaf_u_nbr.row_clk_loc1`` (5 registers,
+  BUFx12f) carries 18.0 fF in the final extraction against 2.9 to 5.8 fF on its
+  seven siblings. Its slowest pin reads 69.0, 64.3 and 62.4 ps at SS, TT and
+  FF. On the final database, with the sign-off SPEF at TT, the driver as
+  BUFx12f SLVT read 63.3 ps, BUFx16f 63.1 ps, BUFx16f SLVT 62.2 ps and BUFx24
+  SLVT 61.5 ps: the wire sets the slew.
+
+Changes (621b49f, e5c5401): the post-route repair (``flow/route_repair.tcl``)
+and B0's repair (``eco/b0.tcl``) free ``scan_en`` and ``test_mode`` for
+``repair_design``; after its timing repair, the post-route repair gives the
+far half of each clock leaf whose slowest register clock pin reads over
+56 ps at SS on the routed extraction to a copy of its driver, driven from the
+same net, so that no register gains a level. The constraints cannot be read
+twice in one session (port inputs with a reference pin), so the split comes
+after the timing repair and is timed first by the swap session on the new
+route's extraction. On the routed database the split found only that leaf
+(74.9 ps at SS on the flow's extraction) and moved 2 of its 5 registers; the
+transition repair inserted 303 buffers in 222 nets, and the test-enable net
+above is now driven by a new BUFx6f over 39 x 32 um. The repair's timing was
+unchanged (setup +0.20 ps, hold +8.04 ps). The repair stage of the pass was
+started again with these changes (commit e5c5401 in ``r12``); its whole route
+was running when this record was written.
+
+Port-register skew trial (skew-1)
+---------------------------------
+
+The pending row ``target:port_skew`` has the gated branches of the port
+registers early. A trial on the pass's placed database (``ps1``, 3 threads),
+with the script ``runs/port_balance.tcl`` sourced in ``flow/cts.tcl`` after
+the fabric tree's delay buffers (``set port_balance_tolerance_ps 20``, ``set
+port_balance_max_changes 40``, ``source runs/port_balance.tcl``): on the
+tree's placement estimate at SS, each step either moved the latest port
+register's clock pin one level up the tree (kept only if it came no further
+from the mean), or put a BUFx4 ahead of the clock gate of the earliest gated
+port registers, whichever side lay further from the mean. In the flow's
+session the estimate put the 473 port registers' mean at 308.4 ps with a
+spread of 92.6 ps, the latest being the ungated ones (``bs_ready``,
+``cg_valid``, ``se_valid``) near 400 ps; 40 moves of clock pins and no buffer
+took the spread to 23.6 ps. The same measure on the global-route checkpoints
+(placement estimate, new session) read 36.8 ps on the trial against 65.5 ps
+on the pass. The trial's global route read -145.9 ps of setup, -8.7 ps of
+hold and 278 pins on the last estimate (the pass: -117.6, -10.8 and 191); the
+first estimate's repair reached -38.7 ps (the pass: -54.7). Since the route's
+estimate varies by tens of ps between sessions, these say little about setup.
+
+Sign-off then read the pass's own skew the other way round: the early
+registers are the FIFO's input registers, 49.8 ps before the mean at SS,
+while the ungated registers are within the bar. The placement estimate of the
+tree, which the trial balanced, does not rank the branches as the routed
+extraction does, so the trial is not in the flow. A balance for the routed
+tree would read the routed extraction, as the clock split of the post-route
+repair does, and would delay the FIFO input gate's branch there.
+

@@ -44,15 +44,28 @@ store (`flow/global_place.tcl`), and the clock tree clones each clock gate by
 location at 80 um (`flow/cts.tcl`).
 
 The twelfth full pass (`runs/twelfth_pass.rst`), A0 of the current RTL and
-flow at commit e644d79, reached global route with setup -117.6 ps, hold
--10.8 ps and 191 pins over the transition limit on the last estimate, no
-overflow. That is far better than the eleventh pass and still short of the
-tenth. Its detailed route ended with no violation, and the post-route repair
-took setup from -32.8 ps to +0.2 ps with hold at +8.0 ps in `func` and the
-shift mode's hold met at FF (-5.6 ps before). The whole route after the
-repair was running when this README was written (commit 3cb98d0 and the
-README after it), so the pass has no final or signed-off database yet, and
-B0 has not been run on it.
+flow at commit e644d79 (built by `make -j3 signoff release` of commit 7ffb51b,
+whose changes since lie outside the flow), reached a final database with no
+routing violation and a whole sign-off run: **SIGNOFF FAIL** edec, 26 checks
+passed, failed clocks and electrical. Setup passed by +3.5 ps at SS and hold
+by +1.9 ps at FF (`scan_shift` +2.8 ps), faults 6 of 6, and skew at the port
+registers read 49.8 ps at SS, 36.6 at TT and 29.2 at FF. The failures:
+
+* clocks: one register clock pin, `u_nbr.above_row[95]/CLK`, at 64.3 ps at
+  TT against 60, on a leaf net with 18 fF of wire (the next pin reads 40 ps);
+* electrical: 54 to 72 clock gates' test-enable (`SE`) pins at up to
+  204.7 ps against 150. The gate copies of the tree stage joined those nets
+  after placement's transition repair, and every later repair held
+  `scan_en` and `test_mode` at 0, under which their nets have no transition.
+
+The own check `check-hold-buffers-bad` also failed, since its bad input no
+longer went over 10% on a layout with fewer hold buffers; the input is now
+built to 15%. Commits 621b49f and e5c5401 free the test enables for the
+transition repair of the post-route repair and of B0, and split a clock leaf
+over 56 ps at SS at a register clock pin on the routed extraction. The pass's
+repair stage was started again from its routed database with them and was in
+its whole route when this README was written, so A0 of the current RTL is not
+signed off, and B0 has not been run on it.
 
 The figures under "Targets" and "Whole sign-off runs" belong to the layout of
 the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
@@ -62,11 +75,8 @@ design of the same size, not the current one.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: the twelfth pass's whole route after
-  the repair, its swap session and final stages, or, if it does not close,
-  a pass whose global route comes nearer the tenth pass's (its worst paths
-  run from the arithmetic decoder to the sequencer in the north-east of the
-  core and back to the neighbour arrays); then
+* **A0 and B0 of the current RTL**: the twelfth pass's repair stage again
+  with commit e5c5401 (whole route, swap session, final stages), then
   `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
@@ -75,6 +85,10 @@ Still open:
   the tenth pass read 50.7 ps at SS, 38.2 ps at TT and 31.9 ps at FF on A0,
   and 51.6, 38.9 and 32.5 ps on B0 (sign-off's own bar of 58.8 ps passes).
   Missed in every pass; a row of `signoff/pending` (`target:port_skew`).
+  The twelfth pass read 49.8, 36.6 and 29.2 ps, the FIFO's input registers
+  early. Trial skew-1 balanced the port registers on the tree's placement
+  estimate (`runs/port_balance.tcl`), whose ranking of the branches sign-off's
+  extraction does not share; it is not in the flow (`runs/twelfth_pass.rst`).
 * Hold margins at sign-off were thin on the tenth pass: A0's `scan_shift`
   hold at FF passed by 0.007 ps and B0's by 1.02 ps.
 * The take-back path of the context store adds a select from
