@@ -93,6 +93,9 @@ nbr-1       pass-12 scan db, neighbour region groute     -179.5    --           
 nbr-2       pass-12 scan db, two more regions groute     -121.8    --           -13.2     0         --      --
 pass-12     same, make signoff at 7ffb51b     signoff    +3.5      0            +1.9      --        0       63,603
 skew-1      pass-12 placed db, port balance   groute     -145.9    --           -8.7      0         --      --
+pass-12r    commit 01b122f, clean             groute     -117.6    --           -10.8     0         --      --
+pass-12r    same                              droute     --        --           --        --        0       --
+pass-12r    same                              repair     +0.2      --           +7.5      --        --      --
 ==========  ================================  =========  ========  ===========  ========  ========  ======  ==========
 
 Records: ``bypass_lanes.rst`` (lanes), ``placement_timing.rst`` (place-1 to
@@ -103,6 +106,6 @@ its bench runs before and after), ``mutant_survivors.rst`` (mutants, mutants-2),
 ``third_pass.rst`` (pass-3, repair-p3), ``route_repair.rst`` (repair-p3b),
 ``fourth_pass.rst`` (pass-4), ``route_repair.rst`` (repair-p4), ``fifth_pass.rst`` (pass-5, stopped in the repair with ``DRT-1231``), ``sixth_pass.rst`` (pass-6, stopped in the
 detailed route by the session's end; its DRC figure is the router's count after its third pass), ``b0_eco.rst`` (b0-trial), ``seventh_session.rst`` (adj-1, whose repair row gives the
-shift mode's hold at FF; tree-7), ``eco_route_probe.rst`` (the incremental route on a small layout), ``seventh_pass.rst`` (pass-7, moved forward three times while it ran, and in its incremental route at the session's end; its repair row gives the shift mode's hold at FF), ``eco_full_route.rst`` (reroute-1: the whole route after the repair; gr-11), ``eighth_pass.rst`` (pass-8, stopped after its detailed route; repair-8, the post-route repair at wider margins, and the probes that set them), ``ninth_pass.rst`` (pass-9: stopped by its final report, then a whole sign-off run by hand on its final database; the swap session's lookup fix tried on its layout), ``tenth_pass.rst`` (pass-10: run 5, A0 signed off; its repair row gives the figures after the swap session), ``eleventh_pass.rst`` (pass-11a, stopped in its detailed route; pass-11, whose repair row gives the repair session's own timing before the whole route after it, and whose second droute row gives the swap session's figures on the whole route after the repair, which stopped at one violation; pass-10b, the tenth pass's RTL and flow built again to its global route; gate-80 and gate-40, clock gates cloned by location), ``twelfth_pass.rst`` (region-3, the resident models held in a region on the eleventh pass's netlist, and the trials beside it; pass-12, whose groute row gives the last estimate; nbr-1 and nbr-2, guide regions for the neighbour arrays and the arithmetic decoder; pass-12's sign-off row, SIGNOFF FAIL on clock-pin slew and test-enable transition; skew-1, the port registers balanced on the tree's estimate), ``b0_eco.rst`` (b0-10: B0 on pass-10's final database, one round; its repair row's hold is the shift mode's at FF before the repair, and its run 6 was started by hand), ``ci_time.rst`` (the time of ``make
+shift mode's hold at FF; tree-7), ``eco_route_probe.rst`` (the incremental route on a small layout), ``seventh_pass.rst`` (pass-7, moved forward three times while it ran, and in its incremental route at the session's end; its repair row gives the shift mode's hold at FF), ``eco_full_route.rst`` (reroute-1: the whole route after the repair; gr-11), ``eighth_pass.rst`` (pass-8, stopped after its detailed route; repair-8, the post-route repair at wider margins, and the probes that set them), ``ninth_pass.rst`` (pass-9: stopped by its final report, then a whole sign-off run by hand on its final database; the swap session's lookup fix tried on its layout), ``tenth_pass.rst`` (pass-10: run 5, A0 signed off; its repair row gives the figures after the swap session), ``eleventh_pass.rst`` (pass-11a, stopped in its detailed route; pass-11, whose repair row gives the repair session's own timing before the whole route after it, and whose second droute row gives the swap session's figures on the whole route after the repair, which stopped at one violation; pass-10b, the tenth pass's RTL and flow built again to its global route; gate-80 and gate-40, clock gates cloned by location), ``twelfth_pass.rst`` (region-3, the resident models held in a region on the eleventh pass's netlist, and the trials beside it; pass-12, whose groute row gives the last estimate; nbr-1 and nbr-2, guide regions for the neighbour arrays and the arithmetic decoder; pass-12's sign-off row, SIGNOFF FAIL on clock-pin slew and test-enable transition; skew-1, the port registers balanced on the tree's estimate; pass-12r, the clean rebuild of 01b122f, whose repair row gives the repair session's own timing), ``b0_eco.rst`` (b0-10: B0 on pass-10's final database, one round; its repair row's hold is the shift mode's at FF before the repair, and its run 6 was started by hand), ``ci_time.rst`` (the time of ``make
 ci``, before and after its steps were run side by side). ``signoff.csv`` holds the main figures of the whole sign-off
 run 5 (the tenth pass, rows ``edec``) and run 6 (B0 of the tenth pass, rows ``edec_b0``), as ``signoff run --record`` wrote them.

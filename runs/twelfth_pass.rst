@@ -245,3 +245,37 @@ extraction does, so the trial is not in the flow. A balance for the routed
 tree would read the routed extraction, as the clock split of the post-route
 repair does, and would delay the FIFO input gate's branch there.
 
+
+Clean rebuild of commit 01b122f
+-------------------------------
+
+The build folder of the pass (``r12``), with its repair stage's whole route
+under way, was lost with its machine. ``make -j3 signoff release THREADS=10
+ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`` then started from an empty build
+folder in a clone of commit 01b122f (``r13``), whose flow is e5c5401's. Every
+figure that its logs print up to the post-route repair equals the pass's:
+
+=====================  ==========================================================
+stage                  figures of the rebuild (flow's timing)
+=====================  ==========================================================
+global placement       8,317 cells of the resident models in 84.7-124.7 x
+                       2.2-66.7 um; 16 chains, 7,866 core and 266 fabric flops
+clock tree             after repair setup -37.44 ps, hold +12.01 ps
+global route           last estimate setup -117.59 ps, hold -10.80 ps, 191 pins
+                       over the transition limit
+detailed route         19,882, 2,310, 1,666, 31, 2, 2, then 0 violations,
+                       108.1 min on 12 threads (the pass: 129.2 min beside
+                       trials)
+shift-mode repair      hold at FF -5.55 ps before repair, +8.04 ps after;
+                       +14.19 ps at TT
+functional repair      setup -32.81 ps to +0.20 ps, hold +7.54 to +8.04 ps;
+                       the leaf ``clknet_3_5__leaf_u_nbr.row_clk_loc1`` at
+                       74.9 ps at SS, 2 of its 5 loads onto
+                       ``clkbuf_route_slew_0``; 527 cells added, resized or
+                       moved, 1,129 nets changed
+=====================  ==========================================================
+
+With the thread counts pinned, the flow repeats exactly from an empty folder.
+The whole route after the repair took 17,878, 2,575 and 1,737 violations in
+its first three passes and was at 2 in a later one when this record was
+written.

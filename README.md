@@ -21,97 +21,63 @@ neighbour row in blue, the context banks in red and the level store in green.
 
 ## Status
 
-**Not signed off at the current RTL.** The RTL changed after the layout that
-was signed off (README, "RTL freeze"), so A0 and B0 must be laid out and
-signed off again, and release 1.0 waits for that.
+**Not signed off at the current RTL.** The RTL changed after the last layout
+that signed off (README, "RTL freeze"), so A0 and B0 must be laid out and
+signed off again, and release 1.0 waits for that. The last layout that
+finished and signed off is the tenth pass (commit 1194184, A0 run 5 and B0
+run 6, both `--release` runs passed), of the RTL before those changes; the
+figures under "Targets" and "Whole sign-off runs" are its figures.
 
 Current RTL (commit e250b55 and later, whose changes since lie outside the
-RTL): the bench's twelve runs pass, among them the throughput run on the
-bubble and write_back cases and the wide run with the late_take_back case,
-and so do the sign-off tool's design, bench, coverage and mutant checks
-(`signoff run --only lock,design,bench,coverage,mutants` on the tree of
-e250b55). `.ci/run`, which runs `make ci`, passed on clean clones of e644d79
-and 3cb98d0 with an empty `HOME`, in about 10 to 12 min.
+RTL): the bench's twelve runs pass, and so do the sign-off tool's design,
+bench, coverage and mutant checks (`signoff run --only
+lock,design,bench,coverage,mutants` on the tree of e250b55). `.ci/run`, which
+runs `make ci`, passed on a clean clone of 01b122f with an empty `HOME`.
 
-The eleventh full pass (`runs/eleventh_pass.rst`), A0 of the RTL before the
-cleaning change, did not reach a final database: its global route read
--210.4 ps of setup and -101.9 ps of hold, against -64.6 ps and -7.3 ps for the
-tenth pass, because each of the 64 resident entries of the context store
-spread its 34 flops and its gated clock along the whole south edge of the
-core. Global placement now holds the resident models, their clock gates and
-the read ports' trees in a region between the context banks and the level
-store (`flow/global_place.tcl`), and the clock tree clones each clock gate by
-location at 80 um (`flow/cts.tcl`).
+Layout of the current RTL, as of commit 01b122f (`runs/twelfth_pass.rst`):
 
-The twelfth full pass (`runs/twelfth_pass.rst`), A0 of the current RTL and
-flow at commit e644d79 (built by `make -j3 signoff release` of commit 7ffb51b,
-whose changes since lie outside the flow), reached a final database with no
-routing violation and a whole sign-off run: **SIGNOFF FAIL** edec, 26 checks
-passed, failed clocks and electrical. Setup passed by +3.5 ps at SS and hold
-by +1.9 ps at FF (`scan_shift` +2.8 ps), faults 6 of 6, and skew at the port
-registers read 49.8 ps at SS, 36.6 at TT and 29.2 at FF. The failures:
-
-* clocks: one register clock pin, `u_nbr.above_row[95]/CLK`, at 64.3 ps at
-  TT against 60, on a leaf net with 18 fF of wire (the next pin reads 40 ps);
-* electrical: 54 to 72 clock gates' test-enable (`SE`) pins at up to
-  204.7 ps against 150. The gate copies of the tree stage joined those nets
-  after placement's transition repair, and every later repair held
-  `scan_en` and `test_mode` at 0, under which their nets have no transition.
-
-The own check `check-hold-buffers-bad` also failed, since its bad input no
-longer went over 10% on a layout with fewer hold buffers; the input is now
-built to 15%. Commits 621b49f and e5c5401 free the test enables for the
-transition repair of the post-route repair and of B0, and split a clock leaf
-over 56 ps at SS at a register clock pin on the routed extraction. The pass's
-repair stage was started again from its routed database with them and was in
-its whole route when this README was written, so A0 of the current RTL is not
-signed off, and B0 has not been run on it.
-
-The figures under "Targets" and "Whole sign-off runs" belong to the layout of
-the RTL before the change: A0 of the tenth pass (commit 1194184, SIGNOFF PASS
-edec, run 5, and `--release` passed) and B0 on it (run 6, SIGNOFF PASS
-edec_b0, and `--release` passed). They describe what the flow achieved on a
-design of the same size, not the current one.
+* The twelfth pass (flow of e644d79) reached a final database with no routing
+  violation; its whole sign-off run read **SIGNOFF FAIL** edec on clocks (one
+  register clock pin at 64.3 ps at TT against 60) and electrical (clock
+  gates' test-enable pins up to 204.7 ps against 150), with setup +3.5 ps at
+  SS and hold +1.9 ps at FF. Commits 621b49f and e5c5401 changed the
+  post-route repair and B0's repair for both.
+* A clean rebuild of commit 01b122f (`make -j3 signoff release THREADS=10
+  ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`) repeated the twelfth pass's
+  figures stage for stage up to the post-route repair, whose session split the
+  one slow clock leaf. Its whole route after the repair was still running
+  when this README was written; no sign-off figure of it is recorded.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: the twelfth pass's repair stage again
-  with commit e5c5401 (whole route, swap session, final stages), then
-  `make signoff-a0`, B0 on its final database with
+* **A0 and B0 of the current RTL**: the rebuild's whole route, swap session
+  and final stages, then `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
   `make signoff-b0`, both release runs, and the tag of release 1.0.
-* **Skew at the port registers** (architecture target 30 ps from the mean):
-  the tenth pass read 50.7 ps at SS, 38.2 ps at TT and 31.9 ps at FF on A0,
-  and 51.6, 38.9 and 32.5 ps on B0 (sign-off's own bar of 58.8 ps passes).
-  Missed in every pass; a row of `signoff/pending` (`target:port_skew`).
-  The twelfth pass read 49.8, 36.6 and 29.2 ps, the FIFO's input registers
-  early. Trial skew-1 balanced the port registers on the tree's placement
-  estimate (`runs/port_balance.tcl`), whose ranking of the branches sign-off's
-  extraction does not share; it is not in the flow (`runs/twelfth_pass.rst`).
-* Hold margins at sign-off were thin on the tenth pass: A0's `scan_shift`
-  hold at FF passed by 0.007 ps and B0's by 1.02 ps.
-* The take-back path of the context store adds a select from
-  `u_ctx.read_quad` into the model summary beside the bank read. It was the
-  worst setup path of the eleventh pass's functional repair (-65.1 ps before
-  it, +0.48 ps after).
+* **Skew at the port registers** (architecture target 30 ps from the mean),
+  missed in every pass and a row of `signoff/pending` (`target:port_skew`):
+  50.7 ps at SS, 38.2 ps at TT and 31.9 ps at FF on the tenth pass's A0,
+  49.8, 36.6 and 29.2 ps on the twelfth pass's (the FIFO's input registers
+  early); sign-off's own bar of 58.8 ps passes. Trial skew-1, not in the flow,
+  balanced the port registers on the tree's placement estimate, which ranks
+  the branches otherwise than sign-off's extraction (`runs/twelfth_pass.rst`).
+* Hold margins at sign-off are thin: the tenth pass's A0 `scan_shift` hold
+  at FF passed by 0.007 ps and B0's by 1.02 ps; the twelfth pass's A0 by
+  +1.9 ps (`func`) and +2.8 ps (`scan_shift`) at FF.
 
-Earlier passes and trials are recorded in `runs/` (`runs/runs.rst` lists
-them). The post-route repair with the whole route after it is described in
-`runs/eco_full_route.rst` and `runs/ninth_pass.rst`; the incremental routes
-that it replaced, which no trial ended clean in sign-off's routing check, in
-`runs/route_repair.rst`, `runs/fifth_pass.rst` and `runs/seventh_pass.rst`.
+`runs/runs.rst` lists every pass and trial with its record.
 
 B0. The ECO (`eco/`, `make b0`) repairs hold in shift mode at FF, TT and SS,
 one corner a session, then transition, setup and hold in the functional mode,
 in one round (`B0_ROUNDS=2` adds a second), followed by the whole detailed
 route with the clock wires kept; if that route leaves violations, the nets at
 its markers are routed again with every other wire held
-(`flow/eco_marker_route.tcl`); then the swap session and fill. B0's constraints hold data nets to
-110 ps and the frozen clock network to A0's 150 ps
-(`eco/constraints/b0_sdc.tcl`), since the B0 rules name data nets alone;
-sign-off's constraint check accepts this form (`runs/eighth_pass.rst`). Its
-record, with its first trial on an earlier A0 layout, is `runs/b0_eco.rst`.
+(`flow/eco_marker_route.tcl`); then the swap session and fill. B0's
+constraints hold data nets to 110 ps and the frozen clock network to A0's
+150 ps (`eco/constraints/b0_sdc.tcl`), since the B0 rules name data nets
+alone; sign-off's constraint check accepts this form (`runs/eighth_pass.rst`).
+Its record is `runs/b0_eco.rst`.
 
 `make signoff` runs both revisions: A0, and the B0 change on A0's final
 database with its own checks and its sign-off run, which with `make -j2` runs
