@@ -276,6 +276,19 @@ functional repair      setup -32.81 ps to +0.20 ps, hold +7.54 to +8.04 ps;
 =====================  ==========================================================
 
 With the thread counts pinned, the flow repeats exactly from an empty folder.
-The whole route after the repair took 17,878, 2,575 and 1,737 violations in
-its first three passes and was at 2 in a later one when this record was
-written.
+
+The whole route after the repair ended with no violation (24,230, 2,871,
+1,970, 101, 25, 2, 2, then 0 in its passes; the repair stage took 168.8 min
+in all). The swap session on its extraction read setup -9.55 ps before its
+swaps and +3.97 ps after them (14 cells to SLVT), hold +2.19 ps at FF, and
+left 4 pins over the transition limit, all on one net:
+``u_nbr.above_row[78]/QN`` (an ``SDFHx1`` in LVT) drives ``_096908_/A``
+and the scan input ``u_nbr.above_row[1]/SI`` beside it and ``_098677_/A1``
+25 um east, at 180.3 to 181.6 ps at SS in the flow's final report
+(limit 150). The swap session passes over register drivers, which have no
+faster twin of the same footprint. In a probe session on the final database
+with its SPEF at SS, the far pin read 157.0 ps with the flop in SLVT,
+106.4 ps as ``SDFHx2`` (one site wider), 86.8 ps as ``SDFHx3`` and 63.6 ps as
+``SDFHx4``. The whole route had laid this net on another path than the route
+that the repair was timed on. The sign-off run of the final database and B0
+on it were running when this record was written.

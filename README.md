@@ -45,13 +45,19 @@ Layout of the current RTL, as of commit 01b122f (`runs/twelfth_pass.rst`):
 * A clean rebuild of commit 01b122f (`make -j3 signoff release THREADS=10
   ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`) repeated the twelfth pass's
   figures stage for stage up to the post-route repair, whose session split the
-  one slow clock leaf. Its whole route after the repair was still running
-  when this README was written; no sign-off figure of it is recorded.
+  one slow clock leaf. Its whole route after the repair ended with no
+  violation, and the flow's final report read setup +4.0 ps at SS and hold
+  +2.2 ps at FF, but one net driven by a scan flop of the smallest drive
+  (`u_nbr.above_row[78]/QN`) at 181.6 ps against the transition limit of
+  150 ps, which the swap session cannot mend, since it swaps thresholds only
+  and passes over registers. No sign-off figure of the rebuild is recorded.
 
 Still open:
 
-* **A0 and B0 of the current RTL**: the rebuild's whole route, swap session
-  and final stages, then `make signoff-a0`, B0 on its final database with
+* **A0 and B0 of the current RTL**: a scripted ECO on the routed database
+  for the register-driven net over the transition limit (the next drive
+  strength of the flop, with its nets routed again), then
+  `make signoff-a0`, B0 on its final database with
   `signoff/edec_b0.toml`'s `cells_moved` goal taken again as 2% of the new
   final database's standard cells (the goal of 1,238 is the tenth pass's),
   `make signoff-b0`, both release runs, and the tag of release 1.0.
