@@ -290,5 +290,16 @@ faster twin of the same footprint. In a probe session on the final database
 with its SPEF at SS, the far pin read 157.0 ps with the flop in SLVT,
 106.4 ps as ``SDFHx2`` (one site wider), 86.8 ps as ``SDFHx3`` and 63.6 ps as
 ``SDFHx4``. The whole route had laid this net on another path than the route
-that the repair was timed on. The sign-off run of the final database and B0
-on it were running when this record was written.
+that the repair was timed on.
+
+``make signoff`` of the rebuild: the eight own checks passed on the final
+database and netlist (``check-hold-buffers`` 3,111 hold buffers, 2.62% of the
+standard-cell area; its bad input failed, as it must). The whole sign-off run
+was still running when this record was written, with these items decided:
+placement, size, structure, design, parasitics, slack, corners, crossings,
+grid, lvs, equiv, exceptions, constrained, clocks, sdc and coverage passed;
+electrical failed on the 4 pins of the net above alone (181.6 ps at SS in
+``func`` and ``scan_shift``, limit 150 ps). Its timing reports read setup
++4.0 ps at SS and hold +2.4 ps at FF in ``func``, +2.6 ps in ``scan_shift``.
+The clock-pin slew that failed the pass is mended by the clock leaf split.
+B0 on this final database was in its whole route.

@@ -50,7 +50,11 @@ Layout of the current RTL, as of commit 01b122f (`runs/twelfth_pass.rst`):
   +2.2 ps at FF, but one net driven by a scan flop of the smallest drive
   (`u_nbr.above_row[78]/QN`) at 181.6 ps against the transition limit of
   150 ps, which the swap session cannot mend, since it swaps thresholds only
-  and passes over registers. No sign-off figure of the rebuild is recorded.
+  and passes over registers. Its whole sign-off run had, when this README
+  was written, failed electrical on that net alone and passed 16 other
+  checks (clocks among them, setup +4.0 ps at SS, hold +2.4 ps at FF); the
+  rest of it (drc, routing, power, IR, simulations, mutants, faults) had not
+  ended (`runs/twelfth_pass.rst`, "Clean rebuild of commit 01b122f").
 
 Still open:
 
